@@ -1,0 +1,313 @@
+Nakusp-PIA implementation plan
+==============================
+
+Nakusp-PIA is the non-bonded pair-interaction array of the molecular-dynamics
+node chip. Streaming atoms enter on the west edge, meet the resident atoms
+held in sixteen tiles, and leave on the east edge with the force that the
+residents exert on them. We harden it in ASAP7 at 1.0 GHz as two levels:
+``pia_tile``, placed sixteen times as ``u_tile_r{R}_c{C}``, and ``pia_top``,
+which holds the 4 x 4 array of tiles and three strips of its own logic. The
+ports and the arithmetic are in :doc:`interface`.
+
+The method follows the pair-force hardware of *On the Feasibility of FPGA
+Acceleration of Molecular Dynamics Simulations* (Technical Report v0.1),
+section "PP Interaction Pipelines": particle filters that find the pairs on
+the fly, first-order interpolation of a piecewise table, and fixed-point
+force accumulation.
+
+Data flow
+---------
+
+- The west strip registers the ingress, sorts records into one FIFO per row
+  (TABLE, CONFIG and BATCH_END into all four), and launches at most one
+  record every two cycles into each row. A row FIFO is bypassed when it is
+  empty.
+- A row is four tiles joined by two east-bound lanes with registered
+  credits. The atom lane carries the 128-bit ingress record. The force lane
+  carries the atom's tag and partial force and runs behind the atom lane by
+  the pair pipeline's depth.
+- In each tile the atom at the head of the input buffer meets the
+  ``NUM_RESIDENTS`` match units in one cycle. A matched atom enters the
+  four-entry match queue. The arbiter issues one pair a cycle, lowest slot
+  first, and moves to the next entry without a bubble.
+- The pair pipeline computes the force vector in nine stages. In one more
+  cycle the force is subtracted from the resident's accumulator and added to
+  the atom's local sum.
+- Every atom, matched or not, takes a place in the tile's in-order result
+  list and is forwarded east. The join adds the local sum to the partial
+  force from the west and sends the total east on the force lane. Tiles of
+  column 0 start from zero, and tiles of column 3 forward no atoms.
+- The east strip queues each row's force lane and merges up to two records
+  a cycle into the egress.
+- At a BATCH_END, the west strip stops launching until the unload has left
+  the egress. When all four rows have delivered the BATCH_END on their
+  force lanes, the south strip unloads the accumulators over one column bus
+  per tile column.
+
+Stage map
+---------
+
+The latency bound of 28 cycles (:doc:`interface`) sets the depth of
+everything between the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - segment
+     - cycles
+   * - west strip: ingress register, row launch register
+     - 2
+   * - first tile: input buffer, match, queue and issue
+     - 3
+   * - pair pipeline, P stages
+     - 9
+   * - accumulate and local sum
+     - 1
+   * - join and force-lane output
+     - 1
+   * - the atom's own further pairs in its busiest tile, N - 1
+     - 3
+   * - three further tiles, 2 each
+     - 6
+   * - east strip: force FIFO landing, egress register
+     - 2
+   * - total, 14 + P + N
+     - 27
+
+With P = 9 the bound allows ``NUM_RESIDENTS`` up to 5.
+
+The pair pipeline's stages, after the issue register, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - stage
+     - name
+     - work (steps of the arithmetic in :doc:`interface`)
+   * - 1
+     - delta
+     - wrapped deltas dx, dy, dz (step 1)
+   * - 2
+     - square partials
+     - 12 x 12 partial products of each square; qa * qb
+   * - 3
+     - r2
+     - sum of the nine partials into r2 (step 2); qq = rhe(qa * qb, 15) (step 7)
+   * - 4
+     - cutoff and index
+     - in_range, u, seg, frac (steps 3, 4); m = qq * d for each axis (step 8)
+   * - 5
+     - table read
+     - value and slope of seg; h = wrap24(rhe(m, charge_shift)) (step 9)
+   * - 6
+     - interpolation product
+     - p = slope * frac (step 5)
+   * - 7
+     - interpolation sum
+     - g = value + rhe(p, 10) (step 6)
+   * - 8
+     - force partials
+     - g * h split into two 17 x 12 products for each axis
+   * - 9
+     - force vector
+     - f = rhe(g * h, 9), zero outside the cutoff (step 10)
+
+The accumulate stage follows: ``acc[slot] -= f`` behind an N:1 select, and
+the atom's running local sum. The issue register carries the atom's
+coordinates and charge from the queue head, the selected resident's
+coordinates and charge, the slot number and the first-pair and last-pair
+flags.
+
+Tile
+----
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 6 8 10 48
+
+   * - port
+     - dir
+     - width
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - west
+     - clock
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - reset pipeline input, active low
+   * - ``rst_n_east``
+     - out
+     - 1
+     - east
+     - reset pipeline output
+   * - ``tile_row``, ``tile_col``
+     - in
+     - 2, 2
+     - west
+     - position straps, tied by the top
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 4
+     - west
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 4
+     - east
+     - chain outputs
+   * - ``west_atom_valid``, ``west_atom_data``
+     - in
+     - 1, 128
+     - west
+     - atom lane from the west
+   * - ``west_atom_credit``
+     - out
+     - 1
+     - west
+     - credit pulse to the west sender
+   * - ``west_force_valid``, ``west_force_data``
+     - in
+     - 1, 113
+     - west
+     - force lane from the west
+   * - ``west_force_credit``
+     - out
+     - 1
+     - west
+     - credit pulse to the west sender
+   * - ``east_atom_valid``, ``east_atom_data``
+     - out
+     - 1, 128
+     - east
+     - atom lane to the east
+   * - ``east_atom_credit``
+     - in
+     - 1
+     - east
+     - credit pulse from the east receiver
+   * - ``east_force_valid``, ``east_force_data``
+     - out
+     - 1, 113
+     - east
+     - force lane to the east
+   * - ``east_force_credit``
+     - in
+     - 1
+     - east
+     - credit pulse from the east receiver
+   * - ``north_unload_data``
+     - in
+     - 113
+     - north
+     - column bus from the tiles above
+   * - ``south_unload_data``
+     - out
+     - 113
+     - south
+     - column bus toward the south strip
+   * - ``south_unload_cmd``
+     - in
+     - 9
+     - south
+     - unload command from the south
+   * - ``north_unload_cmd``
+     - out
+     - 9
+     - north
+     - unload command to the tiles above
+
+Every tile pin is registered inside the tile, except the column bus, which
+crosses the tile as a feedthrough.
+
+Lanes and credits
+~~~~~~~~~~~~~~~~~
+
+A force-lane record is ``{batch_end, tag[15:0], fx, fy, fz}`` (113 bits,
+batch_end in bit 112). The atom lane carries the ingress record unchanged.
+
+Each lane's receiver holds a four-entry input buffer, written straight from
+the pins. The sender holds a credit counter that starts at 4, falls by one
+for each record sent and rises by one for each credit pulse. The receiver
+returns a one-cycle pulse from a register for every entry it frees. Credit
+counters reset to 4 and buffers reset to empty. Because the whole array
+leaves reset within a few cycles and the reset is stretched to eight, no
+credit pulse is in flight when a counter leaves reset.
+
+The unload command is ``{valid, row[1:0], slot[2:0], count[2:0]}``. The
+south strip issues it with count 4 into the tile of row 3. Each tile
+registers it with count decreased by one and passes the register north. The
+tile whose ``tile_row`` equals the command's row waits out the count it
+received, then loads its unload register from the slot (valid bit, tag and
+accumulator) and clears the accumulator. The unload register is zero in
+every other cycle. The column bus leaving a tile southward is the OR of the
+bus from the north and the unload register. So the addressed tile always
+drives the bus in the fifth cycle after issue, and the south strip
+captures it at the sixth edge.
+
+The column bus word is ``{slot_valid, tag[15:0], fx, fy, fz}``; the tiles of
+row 0 see zero on their north input.
+
+Match, queue and result list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The input buffer's head is an ATOM, a BATCH_END or a load record (TABLE,
+  CONFIG, RESIDENT).
+- An ATOM leaves the head when the result list has room, the match queue
+  has room if it matched, and the east lane has a credit (column 3 needs
+  none). It is written into the result list as ``{kind, tag, matched}``,
+  into the queue with its match mask if it matched, and into the east atom
+  lane register.
+- A BATCH_END leaves the head under the same conditions, without the
+  queue.
+- A load record waits at the head until the match queue, the issue register,
+  the nine pipeline stages and the accumulate stage hold no pair. It is then
+  applied and forwarded east.
+- The result list holds 16 entries. The local-sum FIFO holds 4 finished
+  sums, and the arbiter issues an atom's first pair only when an entry is
+  free for it.
+- The join takes the head of the result list when its local sum is ready
+  (for a matched atom), the west partial is present (columns 1 to 3) and the
+  east force lane has a credit. It sends ``tag`` and the sum of the two, or a
+  batch-end record for a BATCH_END.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is an instance of ``pia_clock_gate``, a wrapper around the
+kit's ICG cell with its test enable on ``scan_en``. Gated groups are the
+table segments, the resident slots, the accumulators, the buffer and queue
+entries, and the pipeline stages, each enabled by its write or valid bit.
+
+Top
+---
+
+- West strip: ingress register, four row FIFOs of eight entries with bypass,
+  row launchers with credit counters toward the tiles of column 0, the
+  BATCH_END fence and the reset stretch. ``ingress_ready`` is high only while
+  every row FIFO has at least six free entries and the block is out of
+  reset.
+- East strip: four force FIFOs of four entries, each returning credits to
+  its row's column-3 tile, and the egress merge, which takes up to two
+  records a cycle from different rows in round-robin order. Records from
+  the unload FIFO go out in their FIFO order, then the BATCH_END record.
+- South strip: the unload sequencer, which issues one command to all four
+  columns every two cycles while the unload FIFO has room, the four column
+  capture registers and the unload FIFO.
+- The reset is stretched in the west strip and carried along each row
+  through the register in every tile; the east and south strips take it
+  through a chain of equal depth.
