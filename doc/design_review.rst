@@ -1,0 +1,111 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements, by
+working concrete cases through it: ordinary operation, limits, mode changes,
+budgets across boundaries and corners, and the floorplan grid. Each row
+below is a fault that was shown with a failing case. The plan in
+:doc:`plan` carries every fix. The last column names the bench run
+(``+test=NAME`` of the top-level testbench) or flow check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 30 24
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 1
+     - high
+     - A lone atom that matches all four residents of a tile issues four
+       pairs back to back, so its local sum closes three cycles late and
+       every later column waits for it. A first count of 26 cycles became
+       29 (31 with six residents), and a latency run with sparse matches
+       could not see it.
+     - Latency is 14 + P + N, so P + N must not exceed 14. We use N = 4 and
+       P = 9 (27 cycles). Row and force FIFOs in the strips are bypassed
+       when empty. The bound caps ``NUM_RESIDENTS`` at 5.
+     - ``latency``: lone atoms matching every slot of every tile of their
+       row; the only run that prints ``latency_cycles``, held to 28 by the
+       locked goal.
+   * - 2
+     - high
+     - All records name row 0, both lanes valid every cycle, row 0
+       stalled. A registered ready that checks for two free entries still
+       admits the beat in the ingress register, the beat being taken and
+       the beat it admits: four records past a full FIFO are lost.
+     - Ready is high only while every row FIFO has room for the six records
+       that can still arrive before ready falls. Row FIFOs hold eight.
+     - ``onerow``: every record for one row at full ingress rate against a
+       stalled egress; the scoreboard counts every record. An overflow
+       assertion in the row FIFO.
+   * - 3
+     - high
+     - One beat carries BATCH_END and the next batch's RESIDENT or ATOM.
+       The second record reaches its tile before the unload and clears, or
+       adds to, an accumulator of the batch being unloaded.
+     - After launching a BATCH_END, the west strip launches nothing into
+       any row until the unload has left the egress. Ready follows FIFO
+       room only.
+     - ``batchend``: BATCH_END in either lane followed by RESIDENT, ATOM
+       and a second BATCH_END in the same and the next beat.
+   * - 4
+     - medium
+     - After reset, a slot never loaded holds power-up data. An atom can
+       match it and carry a wrong force, X reaches valid and ready in
+       four-state simulation, and BATCH_END unloads garbage.
+     - A valid bit per slot, cleared by reset and set by RESIDENT, gates
+       the match. The unload sends only valid slots. The window resets to
+       a value that matches nothing.
+     - ``partial``: partly loaded tiles and their unload; the four-state
+       reset simulation with traffic after reset.
+   * - 5
+     - medium
+     - A one-cycle ``rst_n`` pulse in mid-stream. The reset pipeline
+       resets neighbours in different cycles, a credit pulse in flight is
+       counted after the sender's counter resets, and the sender later
+       overruns the receiver's buffer or deadlocks when the counter wraps.
+     - The west strip stretches any reset to at least eight cycles, so
+       every tile and strip is in reset together before any leaves it.
+     - ``reset_stream`` and ``reset_unload``: one-cycle and long pulses in
+       mid-stream and mid-unload, then traffic that fills every buffer.
+   * - 6
+     - medium
+     - Identical tiles forward atoms east on credits, but nothing east of
+       the last column returns them. After a few atoms the last tile
+       stops, the row backs up, and BATCH_END never arrives.
+     - Position straps ``tile_row`` and ``tile_col`` are tied by the top.
+       Tiles of column 3 forward no atoms.
+     - Every run longer than a buffer depth; ``workload``.
+   * - 7
+     - medium
+     - ``pairs_per_cycle`` taken from the first transfer to the last
+       record includes about 21 cycles of fill and drain. A perfect design
+       scores 15.33 over 500 cycles and fails, while one with steady
+       bubbles passes over a long run.
+     - The bench counts the pairs of atoms whose egress records fall in a
+       steady window, with every atom matching every slot of its row. The
+       limit is 15.9. The arbiter moves to the next queue entry without a
+       bubble.
+     - ``workload``, held by the locked goal on ``bench_pairs_per_cycle``.
+   * - 8
+     - medium
+     - An 80 um tile is 296.3 rows, and an 88 um pitch is 1833.3 M4
+       pitches. Tiles in rows and columns 1 and 2 sit 16 or 32 nm off the
+       top's tracks, so every facing pin needs a jog or fails pin access,
+       while an offset script still reports no mismatch.
+     - The tile side is a multiple of 2.16 um and the pitch a multiple of
+       8.64 um (79.92 um at 86.40 um gives 6.48 um channels).
+     - The CI floorplan checks of both levels hold tile size, pitch and
+       channel widths to these grids.
+
+Budgets that were recomputed and held: about 785 ps of logic per stage at
+SS after uncertainty, setup, clock-to-output and OCV; the accumulate at
+about 450 ps; the unload path at about 670 ps (770 ps with the full 100 ps
+of skew); about 250 pins on each west and east tile edge against 1,666 M4
+tracks, and about 140 on each north and south edge against 1,666 M5
+tracks. Hold between neighbour tiles at FF needs one or two hold buffers
+behind each tile input pin. The top grid's IR drop needs the bump model
+that :doc:`plan` states.
