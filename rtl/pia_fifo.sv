@@ -1,0 +1,68 @@
+// First-in first-out buffer with a clock gate on every entry.
+module pia_fifo #(
+  parameter int WIDTH = 128,
+  parameter int DEPTH = 4
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic pop,
+  output logic [WIDTH-1:0] head_data,
+  output logic head_valid,
+  output logic [$clog2(DEPTH+1)-1:0] count
+);
+
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(DEPTH - 1);
+
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [WIDTH-1:0] entries [DEPTH];
+
+  // POINTERS AND COUNT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= (write_pointer == LAST_ENTRY) ? '0 : write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= (read_pointer == LAST_ENTRY) ? '0 : read_pointer + 1'b1;
+      end
+      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+    end
+  end
+
+  // ENTRIES
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clock;
+    logic [WIDTH-1:0] entry;
+
+    pia_clock_gate u_gate (
+      .clk(clk),
+      .enable(push && write_pointer == POINTER_BITS'(i)),
+      .scan_en(scan_en),
+      .gclk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry <= push_data;
+    end
+
+    assign entries[i] = entry;
+  end
+
+  assign head_data = entries[read_pointer];
+  assign head_valid = (count != '0);
+
+  // CHECKS
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) push |-> count != COUNT_BITS'(DEPTH));
+  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+
+endmodule
