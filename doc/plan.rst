@@ -97,22 +97,25 @@ The pair pipeline's stages, after the issue register, are:
      - sum of the nine partials into r2 (step 2); qq = rhe(qa * qb, 15) (step 7)
    * - 4
      - cutoff and index
-     - in_range, u, seg, frac (steps 3, 4); m = qq * d for each axis (step 8)
+     - in_range, u, seg, frac (steps 3, 4); qq * d as two 17 x 12 partials
+       for each axis
    * - 5
      - table read
-     - value and slope of seg; h = wrap24(rhe(m, charge_shift)) (step 9)
+     - value and slope of seg; m from its two partials (step 8) and
+       h = wrap24(rhe(m, charge_shift)) (step 9)
    * - 6
      - interpolation product
      - p = slope * frac (step 5)
    * - 7
      - interpolation sum
-     - g = value + rhe(p, 10) (step 6)
+     - g = value + rhe(p, 10) (step 6), forced to zero outside the cutoff,
+       which gives f = 0 in stage 9
    * - 8
      - force partials
      - g * h split into two 17 x 12 products for each axis
    * - 9
      - force vector
-     - f = rhe(g * h, 9), zero outside the cutoff (step 10)
+     - f = rhe(g * h, 9) (step 10)
 
 The accumulate stage follows: ``acc[slot] -= f`` behind an N:1 select, and
 the atom's running local sum. The issue register carries the atom's
