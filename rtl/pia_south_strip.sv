@@ -1,0 +1,191 @@
+// South strip with the unload sequencer, column capture and unload FIFO.
+module pia_south_strip (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  input  logic unload_start,
+  output logic [pia_pkg::COLS-1:0][pia_pkg::COMMAND_BITS-1:0] column_command,
+  input  logic [pia_pkg::COLS-1:0][pia_pkg::FORCE_BITS-1:0] column_data,
+
+  output logic [1:0] unload_valid,
+  output logic [1:0][pia_pkg::RECORD_BITS-1:0] unload_data,
+  input  logic unload_take,
+  output logic unload_done
+);
+
+  import pia_pkg::*;
+
+  localparam int WORD_BITS = FORCE_BITS - 1;      // tag and force, without slot_valid
+  localparam int ENTRY_BITS = 2 + SLOT_BITS + COLS + COLS * WORD_BITS;
+  localparam int ENTRIES = 4;
+
+  // RESET CHAIN
+  logic [4:0] reset_chain;
+  logic strip_rst_n;
+
+  always_ff @(posedge clk) begin
+    reset_chain <= {reset_chain[3:0], rst_n};
+  end
+
+  assign strip_rst_n = reset_chain[4];
+
+  // SEQUENCER
+  logic [COMMAND_BITS-1:0] command;
+  logic capture_valid;
+  logic [1:0] capture_row;
+  logic [SLOT_BITS-1:0] capture_slot;
+  logic finished;
+  logic [$clog2(ENTRIES+1)-1:0] entries_held;
+
+  pia_unload_sequencer #(
+    .ENTRIES(ENTRIES)
+  ) u_sequencer (
+    .clk(clk),
+    .rst_n(strip_rst_n),
+    .start(unload_start),
+    .entries_held(entries_held),
+    .command(command),
+    .capture_valid(capture_valid),
+    .capture_row(capture_row),
+    .capture_slot(capture_slot),
+    .finished(finished)
+  );
+
+  for (genvar c = 0; c < COLS; c++) begin : g_command
+    assign column_command[c] = command;
+  end
+
+  // COLUMN CAPTURE
+  logic [COLS-1:0][FORCE_BITS-1:0] captured;
+  logic [COLS-1:0] captured_valid;
+  logic [COLS-1:0][WORD_BITS-1:0] captured_words;
+
+  always_ff @(posedge clk) begin
+    captured <= column_data;
+  end
+
+  for (genvar c = 0; c < COLS; c++) begin : g_capture
+    assign captured_valid[c] = captured[c][FLAG_BIT];
+    assign captured_words[c] = captured[c][WORD_BITS-1:0];
+  end
+
+  // UNLOAD FIFO
+  // One entry holds the four column words of one command. Commands whose
+  // slot is empty in every column take no entry.
+  logic push;
+  logic pop;
+  logic head_valid;
+  logic [ENTRY_BITS-1:0] head_data;
+  logic [1:0] head_row;
+  logic [SLOT_BITS-1:0] head_slot;
+  logic [COLS-1:0] head_mask;
+  logic [COLS-1:0][WORD_BITS-1:0] head_words;
+
+  assign push = capture_valid && (captured_valid != '0);
+
+  pia_fifo #(
+    .WIDTH(ENTRY_BITS),
+    .DEPTH(ENTRIES)
+  ) u_unload_fifo (
+    .clk(clk),
+    .rst_n(strip_rst_n),
+    .scan_en(scan_en),
+    .push(push),
+    .push_data({capture_row, capture_slot, captured_valid, captured_words}),
+    .pop(pop),
+    .head_data(head_data),
+    .head_valid(head_valid),
+    .count(entries_held)
+  );
+
+  assign {head_row, head_slot, head_mask, head_words} = head_data;
+
+  // DRAIN
+  // Sent marks the head words already moved to the output register. A beat
+  // is the first two words left, in column order.
+  logic [COLS-1:0] sent;
+  logic [COLS-1:0] remaining;
+  logic [1:0] first_column;
+  logic [1:0] second_column;
+  logic [1:0] beat_valid;
+  logic [COLS-1:0] beat_columns;
+  logic beat_last;
+  logic load;
+
+  assign remaining = head_valid ? (head_mask & ~sent) : '0;
+
+  always_comb begin
+    beat_valid = 2'b00;
+    first_column = 2'd0;
+    second_column = 2'd0;
+    beat_columns = '0;
+    for (int c = 0; c < COLS; c++) begin
+      if (remaining[c] && !beat_valid[0]) begin
+        beat_valid[0] = 1'b1;
+        first_column = 2'(c);
+        beat_columns[c] = 1'b1;
+      end else if (remaining[c] && !beat_valid[1]) begin
+        beat_valid[1] = 1'b1;
+        second_column = 2'(c);
+        beat_columns[c] = 1'b1;
+      end
+    end
+  end
+
+  assign beat_last = (remaining & ~beat_columns) == '0;
+  assign load = beat_valid[0] && (!unload_valid[0] || unload_take);
+  assign pop = load && beat_last;
+
+  always_ff @(posedge clk) begin
+    if (!strip_rst_n) begin
+      sent <= '0;
+    end else if (load) begin
+      sent <= beat_last ? '0 : (sent | beat_columns);
+    end
+  end
+
+  // OUTPUT REGISTER
+  logic output_clock;
+  logic [1:0] out_row;
+  logic [SLOT_BITS-1:0] out_slot;
+  logic [1:0] out_first_column;
+  logic [1:0] out_second_column;
+  logic [WORD_BITS-1:0] out_first_word;
+  logic [WORD_BITS-1:0] out_second_word;
+
+  always_ff @(posedge clk) begin
+    if (!strip_rst_n) begin
+      unload_valid <= 2'b00;
+    end else if (load) begin
+      unload_valid <= beat_valid;
+    end else if (unload_take) begin
+      unload_valid <= 2'b00;
+    end
+  end
+
+  pia_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(load),
+    .scan_en(scan_en),
+    .gclk(output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    out_row <= head_row;
+    out_slot <= head_slot;
+    out_first_column <= first_column;
+    out_second_column <= second_column;
+    out_first_word <= head_words[first_column];
+    out_second_word <= head_words[second_column];
+  end
+
+  assign unload_data[0] = {KIND_RESIDENT_FORCE, out_row, out_first_column, out_slot, 5'd0, out_first_word};
+  assign unload_data[1] = {KIND_RESIDENT_FORCE, out_row, out_second_column, out_slot, 5'd0, out_second_word};
+
+  assign unload_done = finished && !head_valid && !unload_valid[0];
+
+  // CHECKS
+  take_when_valid: assert property (@(posedge clk) disable iff (!strip_rst_n) unload_take |-> unload_valid[0]);
+
+endmodule
