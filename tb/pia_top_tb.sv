@@ -1,0 +1,790 @@
+`timescale 1ns/1ps
+
+module pia_top_tb;
+
+  // CASE FILES
+  // A stimulus entry is {op[7:0], arg[23:0], data[255:0]} and an expected
+  // entry is {control[7:0], pairs[23:0], record[127:0]}, as gen_cases.py
+  // writes them.
+  localparam int STIM_DEPTH  = 4096;
+  localparam int EXP_DEPTH   = 8192;
+  localparam int ROW_DEPTH   = 2048;
+  localparam int UNLOAD_DEPTH = 128;
+
+  localparam logic [7:0] OP_BEAT      = 8'h01;
+  localparam logic [7:0] OP_IDLE      = 8'h02;
+  localparam logic [7:0] OP_DRAIN     = 8'h03;
+  localparam logic [7:0] OP_ARM_RESET = 8'h04;
+  localparam logic [7:0] OP_SEGMENT   = 8'h05;
+  localparam logic [7:0] OP_KNOB      = 8'h06;
+  localparam logic [7:0] OP_END       = 8'hFF;
+
+  localparam logic [7:0] EXP_ATOM_FORCE     = 8'h01;
+  localparam logic [7:0] EXP_RESIDENT_FORCE = 8'h02;
+  localparam logic [7:0] EXP_BATCH_END      = 8'h03;
+  localparam logic [7:0] EXP_SEGMENT_END    = 8'h04;
+  localparam logic [7:0] EXP_END            = 8'hFF;
+
+  localparam int KNOB_GAP_PCT     = 1;
+  localparam int KNOB_GAP_MAX     = 2;
+  localparam int KNOB_EGRESS_MODE = 3;
+  localparam int KNOB_EGRESS_PCT  = 4;
+  localparam int KNOB_EGRESS_HOLD = 5;
+  localparam int KNOB_JUNK        = 6;
+  localparam int KNOB_LATENCY     = 7;
+  localparam int KNOB_PAIRS       = 8;
+  localparam int KNOB_MAX_CYCLES  = 9;
+
+  localparam int EGRESS_ALWAYS    = 0;
+  localparam int EGRESS_RANDOM    = 1;
+  localparam int EGRESS_STRETCHES = 2;
+  localparam int EGRESS_HOLD_LOW  = 3;
+
+  localparam int AFTER_CYCLES         = 0;
+  localparam int AFTER_INGRESS_BEATS  = 1;
+  localparam int AFTER_EGRESS_RECORDS = 2;
+
+  localparam int RESET_IDLE  = 0;
+  localparam int RESET_ARMED = 1;
+  localparam int RESET_DELAY = 2;
+  localparam int RESET_PULSE = 3;
+
+  localparam int POWER_UP_CYCLES = 5;
+  localparam int READY_LIMIT     = 24;  // cycles from reset release to ingress_ready
+  localparam int LATENCY_LIMIT   = 28;
+  localparam int STALL_LIMIT     = 3000;
+  localparam int TAIL_CYCLES     = 200;
+
+  // DUT
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic [1:0]   ingress_valid = 2'b00;
+  logic [255:0] ingress_data = '0;
+  wire          ingress_ready;
+  wire  [1:0]   egress_valid;
+  wire  [255:0] egress_data;
+  logic         egress_ready = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [19:0]  scan_in = '0;
+  wire  [19:0]  scan_out;
+
+  pia_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ingress_valid (ingress_valid),
+    .ingress_data  (ingress_data),
+    .ingress_ready (ingress_ready),
+    .egress_valid  (egress_valid),
+    .egress_data   (egress_data),
+    .egress_ready  (egress_ready),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // CLOCK
+  real period_ns = 1.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // BENCH STATE
+  string test_name = "workload";
+  string case_name = "workload";
+  int    seed = 0;
+
+  logic [287:0] stim_mem [STIM_DEPTH];
+  logic [159:0] exp_mem [EXP_DEPTH];
+
+  logic [151:0] row_mem [4][ROW_DEPTH];   // {pairs, ATOM_FORCE}
+  int           row_head [4];
+  int           row_tail [4];
+  logic [127:0] unload_mem [UNLOAD_DEPTH];
+  int           unload_head = 0;
+  int           unload_tail = 0;
+  logic [127:0] batch_end_expected = '0;
+  logic         batch_closed = 1'b0;
+  int           exp_ptr = 0;
+
+  longint       stamp_mem [4][ROW_DEPTH];  // ingress edge of each ATOM
+  int           stamp_head [4];
+  int           stamp_tail [4];
+
+  longint cycle = 0;
+  logic   failed = 1'b0;
+  logic   finished = 1'b0;
+  logic   reset_acted = 1'b0;
+  logic   checks_on = 1'b0;
+  logic   prev_rst_low = 1'b0;
+  logic   ready_wait_active = 1'b0;
+  int     ready_wait = 0;
+  int     power_up_left = POWER_UP_CYCLES;
+  logic   hold_pending = 1'b0;
+  logic [1:0]   hold_valid = 2'b00;
+  logic [255:0] hold_data = '0;
+  int     stall_cycles = 0;
+  longint max_cycles = 100000;
+
+  // stimulus program
+  int     stim_ptr = 0;
+  logic   started = 1'b0;
+  logic   offer = 1'b0;
+  logic [1:0]   offer_valid = 2'b00;
+  logic [255:0] offer_data = '0;
+  int     idle_left = 0;
+  logic   idle_started = 1'b0;
+  int     gap_left = 0;
+  logic   gap_checked = 1'b0;
+  logic   no_gap_once = 1'b0;
+  logic   ending = 1'b0;
+  int     tail_left = 0;
+
+  // knobs
+  int     gap_pct = 0;
+  int     gap_max = 1;
+  int     egress_mode = EGRESS_ALWAYS;
+  int     egress_pct = 50;
+  int     egress_hold_left = 0;
+  int     phase_kind = 0;
+  int     phase_left = 0;
+  logic   junk_on = 1'b0;
+  logic   latency_on = 1'b0;
+  logic   pairs_on = 1'b0;
+
+  // reset program
+  int     reset_state = RESET_IDLE;
+  int     reset_trigger = 0;
+  longint reset_count = 0;
+  int     reset_delay = 0;
+  int     reset_pulse = 0;
+  int     delay_left = 0;
+  int     pulse_left = 0;
+  longint armed_cycles = 0;
+  longint armed_beats = 0;
+  longint armed_records = 0;
+
+  // next-cycle drive
+  logic   rst_drive = 1'b0;
+  logic   ready_drive = 1'b0;
+
+  // counts
+  longint beats_in = 0;
+  longint records_in = 0;
+  longint atom_forces_seen = 0;
+  longint resident_forces_seen = 0;
+  longint batch_ends_seen = 0;
+  longint discarded = 0;
+  longint resets_applied = 0;
+  longint segment_atoms_in = 0;
+  longint segment_batch_ends_in = 0;
+  longint segment_atoms_out = 0;
+  longint segment_batch_ends_out = 0;
+
+  // figures
+  longint worst_latency = 0;
+  logic [15:0] worst_latency_tag = '0;
+  longint segment_atom_total = 0;
+  longint window_first = 0;
+  longint window_last = 0;
+  longint window_start_cycle = 0;
+  longint window_end_cycle = 0;
+  longint window_pairs = 0;
+
+  logic [31:0] rng_state = 32'h1234_5678;
+
+  // UTILITIES
+  function automatic logic [31:0] random32();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random32() % 32'(limit));
+  endfunction
+
+  function automatic logic [127:0] random128();
+    return {random32(), random32(), random32(), random32()};
+  endfunction
+
+  task automatic fail(string message);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH ERROR test=%s cycle=%0d: %s", case_name, cycle, message);
+      $display("BENCH counts: records in %0d, ATOM_FORCE %0d, RESIDENT_FORCE %0d, BATCH_END %0d",
+               records_in, atom_forces_seen, resident_forces_seen, batch_ends_seen);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  function automatic logic [7:0] exp_ctl(int index);
+    return exp_mem[index][159:152];
+  endfunction
+
+  // EXPECTATIONS
+  task automatic load_batch();
+    for (int row = 0; row < 4; row++) begin
+      row_head[row] = 0;
+      row_tail[row] = 0;
+    end
+    unload_head = 0;
+    unload_tail = 0;
+    batch_closed = 1'b0;
+    while (exp_ctl(exp_ptr) == EXP_ATOM_FORCE) begin
+      automatic int row = int'(exp_mem[exp_ptr][123:122]);
+      row_mem[row][row_tail[row]] = exp_mem[exp_ptr][151:0];
+      row_tail[row]++;
+      exp_ptr++;
+    end
+    while (exp_ctl(exp_ptr) == EXP_RESIDENT_FORCE) begin
+      unload_mem[unload_tail] = exp_mem[exp_ptr][127:0];
+      unload_tail++;
+      exp_ptr++;
+    end
+    if (exp_ctl(exp_ptr) == EXP_BATCH_END) begin
+      batch_end_expected = exp_mem[exp_ptr][127:0];
+      batch_closed = 1'b1;
+      exp_ptr++;
+    end else if (exp_ctl(exp_ptr) != EXP_SEGMENT_END) begin
+      fail($sformatf("bad expectation entry %0d", exp_ptr));
+    end
+  endtask
+
+  task automatic start_segment();
+    automatic int index = exp_ptr;
+    segment_atom_total = 0;
+    while (exp_ctl(index) != EXP_SEGMENT_END && exp_ctl(index) != EXP_END) begin
+      if (exp_ctl(index) == EXP_ATOM_FORCE) segment_atom_total++;
+      index++;
+    end
+    window_first = segment_atom_total / 10;
+    window_last = segment_atom_total * 9 / 10;
+    window_pairs = 0;
+    segment_atoms_in = 0;
+    segment_batch_ends_in = 0;
+    segment_atoms_out = 0;
+    segment_batch_ends_out = 0;
+    for (int row = 0; row < 4; row++) begin
+      stamp_head[row] = 0;
+      stamp_tail[row] = 0;
+    end
+    load_batch();
+  endtask
+
+  function automatic logic rows_empty();
+    for (int row = 0; row < 4; row++)
+      if (row_head[row] != row_tail[row]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic logic all_consumed();
+    return rows_empty() && unload_head == unload_tail && !batch_closed
+           && exp_ctl(exp_ptr) == EXP_SEGMENT_END;
+  endfunction
+
+  // Records lost to a reset are dropped here: what came out before it was
+  // already checked as an in-order prefix.
+  task automatic abandon_segment();
+    for (int row = 0; row < 4; row++) discarded += row_tail[row] - row_head[row];
+    discarded += unload_tail - unload_head + (batch_closed ? 1 : 0);
+    while (exp_ctl(exp_ptr) != EXP_SEGMENT_END) begin
+      if (exp_ctl(exp_ptr) == EXP_END) begin
+        fail("case file has no segment after this reset");
+        return;
+      end
+      discarded++;
+      exp_ptr++;
+    end
+    exp_ptr++;
+    resets_applied++;
+    start_segment();
+  endtask
+
+  function automatic string outstanding();
+    automatic string text = "";
+    for (int row = 0; row < 4; row++)
+      if (row_head[row] != row_tail[row])
+        text = {text, $sformatf(" row %0d next tag %04h;", row, row_mem[row][row_head[row]][111:96])};
+    if (unload_head != unload_tail)
+      text = {text, $sformatf(" %0d RESIDENT_FORCE left;", unload_tail - unload_head)};
+    if (batch_closed) text = {text, $sformatf(" BATCH_END tag %04h;", batch_end_expected[111:96])};
+    return text == "" ? " nothing" : text;
+  endfunction
+
+  // EGRESS CHECK
+  task automatic check_record(logic [127:0] record);
+    automatic logic [3:0] kind = record[127:124];
+    automatic int row = int'(record[123:122]);
+    automatic logic [151:0] expected;
+    armed_records++;
+    case (kind)
+      4'd1: begin
+        if (row_head[row] == row_tail[row]) begin
+          fail($sformatf("ATOM_FORCE not expected in row %0d: seen %032h, expecting%s",
+                         row, record, outstanding()));
+          return;
+        end
+        expected = row_mem[row][row_head[row]];
+        if (record !== expected[127:0]) begin
+          fail($sformatf("ATOM_FORCE %0d of row %0d: expected %032h seen %032h",
+                         row_head[row], row, expected[127:0], record));
+          return;
+        end
+        row_head[row]++;
+        atom_forces_seen++;
+        segment_atoms_out++;
+        if (stamp_head[row] == stamp_tail[row]) begin
+          fail($sformatf("ATOM_FORCE in row %0d before its ATOM was taken", row));
+          return;
+        end
+        if (cycle - stamp_mem[row][stamp_head[row] % ROW_DEPTH] > worst_latency) begin
+          worst_latency = cycle - stamp_mem[row][stamp_head[row] % ROW_DEPTH];
+          worst_latency_tag = record[111:96];
+        end
+        stamp_head[row]++;
+        if (segment_atoms_out == window_first) window_start_cycle = cycle;
+        if (segment_atoms_out > window_first && segment_atoms_out <= window_last)
+          window_pairs += longint'(expected[151:128]);
+        if (segment_atoms_out == window_last) window_end_cycle = cycle;
+      end
+      4'd2: begin
+        if (!rows_empty()) begin
+          fail($sformatf("RESIDENT_FORCE %032h ahead of the batch's ATOM_FORCE records, expecting%s",
+                         record, outstanding()));
+          return;
+        end
+        if (unload_head == unload_tail) begin
+          fail($sformatf("RESIDENT_FORCE not expected: seen %032h, expecting%s",
+                         record, outstanding()));
+          return;
+        end
+        if (record !== unload_mem[unload_head]) begin
+          fail($sformatf("RESIDENT_FORCE %0d of the unload: expected %032h seen %032h",
+                         unload_head, unload_mem[unload_head], record));
+          return;
+        end
+        unload_head++;
+        resident_forces_seen++;
+      end
+      4'd5: begin
+        if (!rows_empty() || unload_head != unload_tail || !batch_closed) begin
+          fail($sformatf("BATCH_END %032h not expected yet, expecting%s", record, outstanding()));
+          return;
+        end
+        if (record !== batch_end_expected) begin
+          fail($sformatf("BATCH_END: expected %032h seen %032h", batch_end_expected, record));
+          return;
+        end
+        batch_ends_seen++;
+        segment_batch_ends_out++;
+        load_batch();
+      end
+      default: fail($sformatf("egress record of kind %0d: %032h", kind, record));
+    endcase
+  endtask
+
+  // INGRESS ACCOUNTING
+  task automatic count_ingress(logic [1:0] valid, logic [255:0] data);
+    beats_in++;
+    armed_beats++;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (valid[lane]) begin
+        automatic logic [127:0] record = lane == 0 ? data[127:0] : data[255:128];
+        automatic int row = int'(record[123:122]);
+        records_in++;
+        if (record[127:124] == 4'd1) begin
+          stamp_mem[row][stamp_tail[row] % ROW_DEPTH] = cycle;
+          stamp_tail[row]++;
+          segment_atoms_in++;
+        end
+        if (record[127:124] == 4'd5) segment_batch_ends_in++;
+      end
+    end
+  endtask
+
+  // STIMULUS PROGRAM
+  task automatic apply_knob(int knob, longint value);
+    case (knob)
+      KNOB_GAP_PCT:     gap_pct = int'(value);
+      KNOB_GAP_MAX:     gap_max = value > 0 ? int'(value) : 1;
+      KNOB_EGRESS_MODE: begin
+        egress_mode = int'(value);
+        phase_left = 0;
+      end
+      KNOB_EGRESS_PCT:  egress_pct = int'(value);
+      KNOB_EGRESS_HOLD: begin
+        egress_mode = EGRESS_HOLD_LOW;
+        egress_hold_left = int'(value);
+      end
+      KNOB_JUNK:        junk_on = value != 0;
+      KNOB_LATENCY:     latency_on = value != 0;
+      KNOB_PAIRS:       pairs_on = value != 0;
+      KNOB_MAX_CYCLES:  max_cycles = value;
+      default:          fail($sformatf("unknown knob %0d", knob));
+    endcase
+  endtask
+
+  function automatic logic drained();
+    return segment_atoms_in == segment_atoms_out
+           && segment_batch_ends_in == segment_batch_ends_out;
+  endfunction
+
+  task automatic next_offer();
+    automatic logic [287:0] entry;
+    automatic logic [7:0] op;
+    if (offer || ending) return;
+    // While rst_n is low the next beat is still offered, but never taken.
+    if (reset_state == RESET_PULSE) begin
+      if (stim_mem[stim_ptr][287:280] == OP_BEAT) begin
+        offer = 1'b1;
+        offer_valid = stim_mem[stim_ptr][257:256];
+        offer_data = stim_mem[stim_ptr][255:0];
+        stim_ptr++;
+      end
+      return;
+    end
+    forever begin
+      if (gap_left > 0) begin
+        gap_left--;
+        return;
+      end
+      entry = stim_mem[stim_ptr];
+      op = entry[287:280];
+      case (op)
+        OP_KNOB: begin
+          apply_knob(int'(entry[279:272]), longint'(entry[63:0]));
+          stim_ptr++;
+        end
+        OP_ARM_RESET: begin
+          reset_state = RESET_ARMED;
+          reset_trigger = int'(entry[263:256]);
+          reset_count = longint'(entry[31:0]);
+          reset_delay = int'(entry[63:32]);
+          reset_pulse = int'(entry[95:64]);
+          armed_cycles = 0;
+          armed_beats = 0;
+          armed_records = 0;
+          stim_ptr++;
+        end
+        OP_IDLE: begin
+          if (!idle_started) begin
+            idle_started = 1'b1;
+            idle_left = int'(entry[279:256]);
+          end
+          if (idle_left > 0) begin
+            idle_left--;
+            return;
+          end
+          idle_started = 1'b0;
+          stim_ptr++;
+        end
+        OP_DRAIN: begin
+          if (!drained()) return;
+          stim_ptr++;
+        end
+        OP_SEGMENT: begin
+          if (reset_state == RESET_IDLE) fail("segment ends without an armed reset");
+          return;
+        end
+        OP_BEAT: begin
+          if (!gap_checked && !no_gap_once) begin
+            gap_checked = 1'b1;
+            if (random_below(100) < gap_pct) begin
+              gap_left = 1 + random_below(gap_max);
+              continue;
+            end
+          end
+          gap_checked = 1'b0;
+          no_gap_once = 1'b0;
+          offer = 1'b1;
+          offer_valid = entry[257:256];
+          offer_data = entry[255:0];
+          stim_ptr++;
+          return;
+        end
+        OP_END: begin
+          if (all_consumed()) begin
+            ending = 1'b1;
+            tail_left = TAIL_CYCLES;
+            egress_mode = EGRESS_ALWAYS;
+          end
+          return;
+        end
+        default: begin
+          fail($sformatf("bad stimulus entry %0d", stim_ptr));
+          return;
+        end
+      endcase
+    end
+  endtask
+
+  // After a reset the program resumes behind the segment marker, and the
+  // first beat is offered from the first cycle with rst_n high.
+  task automatic resume_after_reset();
+    offer = 1'b0;
+    idle_started = 1'b0;
+    idle_left = 0;
+    gap_left = 0;
+    gap_checked = 1'b0;
+    while (stim_mem[stim_ptr][287:280] != OP_SEGMENT) begin
+      if (stim_mem[stim_ptr][287:280] == OP_END) begin
+        fail("reset fired with no segment marker behind it");
+        return;
+      end
+      stim_ptr++;
+    end
+    stim_ptr++;
+    no_gap_once = 1'b1;
+  endtask
+
+  task automatic plan_reset();
+    if (reset_state == RESET_ARMED) begin
+      armed_cycles++;
+      if ((reset_trigger == AFTER_CYCLES && armed_cycles >= reset_count)
+          || (reset_trigger == AFTER_INGRESS_BEATS && armed_beats >= reset_count)
+          || (reset_trigger == AFTER_EGRESS_RECORDS && armed_records >= reset_count)) begin
+        reset_state = RESET_DELAY;
+        delay_left = reset_delay;
+      end
+    end
+    if (reset_state == RESET_DELAY) begin
+      if (delay_left == 0) begin
+        reset_state = RESET_PULSE;
+        pulse_left = reset_pulse;
+      end else begin
+        delay_left--;
+      end
+    end
+    if (reset_state == RESET_PULSE) begin
+      if (pulse_left > 0) begin
+        rst_drive = 1'b0;
+        pulse_left--;
+      end else begin
+        rst_drive = 1'b1;
+        reset_state = RESET_IDLE;
+        resume_after_reset();
+      end
+    end
+  endtask
+
+  task automatic plan_egress();
+    case (egress_mode)
+      EGRESS_RANDOM: ready_drive = random_below(100) < egress_pct;
+      EGRESS_STRETCHES: begin
+        if (phase_left == 0) begin
+          phase_kind = random_below(3);
+          phase_left = phase_kind == 0 ? 20 + random_below(300)
+                     : phase_kind == 1 ? 20 + random_below(150)
+                     : 10 + random_below(80);
+        end
+        phase_left--;
+        ready_drive = phase_kind == 0 ? 1'b0
+                    : phase_kind == 1 ? random_below(100) < egress_pct
+                    : 1'b1;
+      end
+      EGRESS_HOLD_LOW: begin
+        if (egress_hold_left > 0) begin
+          egress_hold_left--;
+          ready_drive = 1'b0;
+        end else begin
+          egress_mode = EGRESS_ALWAYS;
+          ready_drive = 1'b1;
+        end
+      end
+      default: ready_drive = 1'b1;
+    endcase
+  endtask
+
+  task automatic finish_run();
+    if (!rows_empty() || !all_consumed()) begin
+      fail("records outstanding at the end of the run");
+      return;
+    end
+    if (latency_on) begin
+      $display("FIGURE latency_cycles %0d", worst_latency);
+      if (worst_latency > LATENCY_LIMIT) begin
+        fail($sformatf("latency %0d cycles (atom tag %04h) above %0d",
+                       worst_latency, worst_latency_tag, LATENCY_LIMIT));
+        return;
+      end
+    end
+    if (pairs_on) begin
+      if (window_end_cycle <= window_start_cycle) begin
+        fail("no steady window for pairs_per_cycle");
+        return;
+      end
+      $display("FIGURE pairs_per_cycle %0.2f",
+               real'(window_pairs) / real'(window_end_cycle - window_start_cycle));
+      $display("BENCH window: %0d pairs in %0d cycles, ATOM_FORCE %0d to %0d of %0d",
+               window_pairs, window_end_cycle - window_start_cycle, window_first,
+               window_last, segment_atom_total);
+    end
+    $display("BENCH counts: test %s, %0d cycles, %0d beats and %0d records in, ATOM_FORCE %0d, RESIDENT_FORCE %0d, BATCH_END %0d checked, %0d dropped by %0d resets",
+             case_name, cycle, beats_in, records_in, atom_forces_seen,
+             resident_forces_seen, batch_ends_seen, discarded, resets_applied);
+    $display("BENCH PASS");
+    finished = 1'b1;
+    $finish;
+  endtask
+
+  // SETUP
+  initial begin
+    for (int index = 0; index < STIM_DEPTH; index++) stim_mem[index] = '0;
+    for (int index = 0; index < EXP_DEPTH; index++) exp_mem[index] = '0;
+    for (int row = 0; row < 4; row++) begin
+      row_head[row] = 0;
+      row_tail[row] = 0;
+      stamp_head[row] = 0;
+      stamp_tail[row] = 0;
+      for (int index = 0; index < ROW_DEPTH; index++) begin
+        row_mem[row][index] = '0;
+        stamp_mem[row][index] = 0;
+      end
+    end
+    for (int index = 0; index < UNLOAD_DEPTH; index++) unload_mem[index] = '0;
+    void'($value$plusargs("test=%s", test_name));
+    case_name = test_name;
+    if ($value$plusargs("seed=%d", seed)) case_name = $sformatf("%s_%0d", test_name, seed);
+    rng_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
+    for (int index = 0; index < case_name.len(); index++)
+      rng_state = (rng_state ^ 32'(case_name[index])) * 32'h0100_0193;
+    if (rng_state == 0) rng_state = 32'h1;
+    $readmemh($sformatf("tests/cases/%s.stim", case_name), stim_mem);
+    $readmemh($sformatf("tests/cases/%s.exp", case_name), exp_mem);
+    if (stim_mem[0][287:280] == 8'h00 || exp_ctl(0) == 8'h00) begin
+      $display("BENCH ERROR: no case files for %s", case_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    exp_ptr = 0;
+    start_segment();
+  end
+
+  // SAMPLE AND CHECK
+  always @(posedge clk) begin
+    automatic logic         s_rst = rst_n;
+    automatic logic         s_ready = ingress_ready;
+    automatic logic [1:0]   s_ivalid = ingress_valid;
+    automatic logic [255:0] s_idata = ingress_data;
+    automatic logic [1:0]   s_evalid = egress_valid;
+    automatic logic [255:0] s_edata = egress_data;
+    automatic logic         s_eready = egress_ready;
+    automatic logic         ingress_took = 1'b0;
+    automatic logic         egress_took = 1'b0;
+
+    if (!failed && !finished) begin
+      cycle++;
+      checks_on = reset_acted;
+      if (cycle > max_cycles) fail($sformatf("watchdog: run longer than %0d cycles", max_cycles));
+
+      // output checks, from the edge after the first reset edge on
+      if (checks_on) begin
+        if ($isunknown(s_ready) || $isunknown(s_evalid))
+          fail($sformatf("ingress_ready %b or egress_valid %b unknown", s_ready, s_evalid));
+        if (s_evalid == 2'b10) fail("egress_valid is 2'b10");
+        if (prev_rst_low && s_ready !== 1'b0)
+          fail("ingress_ready high in a cycle after an edge sampling rst_n low");
+        if (prev_rst_low && s_evalid !== 2'b00)
+          fail("egress_valid high in a cycle after an edge sampling rst_n low");
+        if (ready_wait_active) begin
+          ready_wait++;
+          if (s_ready === 1'b1) ready_wait_active = 1'b0;
+          else if (ready_wait >= READY_LIMIT)
+            fail($sformatf("ingress_ready still low %0d cycles after reset", ready_wait));
+        end
+        if (hold_pending && (s_evalid !== hold_valid || s_edata[127:0] !== hold_data[127:0]
+                             || (s_evalid[1] && s_edata[255:128] !== hold_data[255:128])))
+          fail($sformatf("offered egress beat changed before transfer: %b %064h became %b %064h",
+                         hold_valid, hold_data, s_evalid, s_edata));
+        if (!failed && s_evalid != 2'b00 && s_eready) begin
+          egress_took = 1'b1;
+          check_record(s_edata[127:0]);
+          if (s_evalid[1] && !failed) check_record(s_edata[255:128]);
+        end
+        hold_pending = s_evalid != 2'b00 && !s_eready && s_rst;
+        hold_valid = s_evalid;
+        hold_data = s_edata;
+      end
+
+      // ingress transfer
+      if (s_rst && s_ready === 1'b1 && s_ivalid != 2'b00 && checks_on) begin
+        if (!offer || s_ivalid !== offer_valid
+            || (s_ivalid[0] && s_idata[127:0] !== offer_data[127:0])
+            || (s_ivalid[1] && s_idata[255:128] !== offer_data[255:128]))
+          fail("ingress beat taken that the bench did not offer");
+        ingress_took = 1'b1;
+        count_ingress(s_ivalid, s_idata);
+        offer = 1'b0;
+      end
+
+      // reset edges
+      if (!s_rst) begin
+        if (!prev_rst_low && reset_acted) abandon_segment();
+        reset_acted = 1'b1;
+        prev_rst_low = 1'b1;
+        ready_wait_active = 1'b0;
+      end else begin
+        if (prev_rst_low) begin
+          ready_wait_active = 1'b1;
+          ready_wait = 0;
+        end
+        prev_rst_low = 1'b0;
+      end
+
+      // watchdog on progress
+      if (ingress_took || egress_took || !checks_on) stall_cycles = 0;
+      else if (s_eready) stall_cycles++;
+      if (stall_cycles > STALL_LIMIT)
+        fail($sformatf("watchdog: no transfer in %0d cycles with egress_ready high", stall_cycles));
+
+      // next cycle
+      if (!failed) begin
+        if (!started) begin
+          if (power_up_left > 0) begin
+            power_up_left--;
+            rst_drive = 1'b0;
+          end else begin
+            rst_drive = 1'b1;
+            started = 1'b1;
+            no_gap_once = 1'b1;
+          end
+        end
+        if (started) begin
+          plan_reset();
+          next_offer();
+        end
+        plan_egress();
+        if (ending) begin
+          tail_left--;
+          if (tail_left == 0) finish_run();
+        end
+      end
+    end
+  end
+
+  // DRIVE
+  // Inputs change at the falling edge, so the rising edge samples them
+  // without a race against the DUT's own registers or clock gates.
+  always @(negedge clk) begin
+    rst_n = rst_drive;
+    egress_ready = ready_drive;
+    if (offer) begin
+      ingress_valid = offer_valid;
+      ingress_data = offer_data;
+      if (junk_on && !offer_valid[1]) ingress_data[255:128] = random128();
+    end else begin
+      ingress_valid = 2'b00;
+      ingress_data = junk_on ? {random128(), random128()} : '0;
+    end
+    // A beat that ingress_ready turns away may be changed or dropped.
+    if (junk_on && checks_on && ingress_ready === 1'b0 && random_below(4) == 0) begin
+      ingress_valid = 2'(random32());
+      ingress_data = {random128(), random128()};
+    end
+  end
+
+endmodule
