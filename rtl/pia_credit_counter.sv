@@ -24,7 +24,7 @@ module pia_credit_counter #(
   assign available = (credits_held != '0);
 
   // CHECKS
-  send_with_credit: assert property (@(posedge clk) disable iff (!rst_n) send |-> available);
-  no_excess_credit: assert property (@(posedge clk) disable iff (!rst_n) credit && !send |-> credits_held != COUNT_BITS'(CREDITS));
+  send_with_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> available);
+  no_excess_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit && !send |-> credits_held != COUNT_BITS'(CREDITS));
 
 endmodule

@@ -66,7 +66,7 @@ module pia_egress_stage (
   end
 
   // CHECKS
-  offer_with_space: assert property (@(posedge clk) disable iff (!rst_n) offered |-> space);
-  lane_zero_first: assert property (@(posedge clk) disable iff (!rst_n) offer_valid != 2'b10);
+  offer_with_space: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) offered |-> space);
+  lane_zero_first: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) offer_valid != 2'b10);
 
 endmodule

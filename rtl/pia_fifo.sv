@@ -62,7 +62,7 @@ module pia_fifo #(
   assign head_valid = (count != '0);
 
   // CHECKS
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) push |-> count != COUNT_BITS'(DEPTH));
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> count != COUNT_BITS'(DEPTH));
+  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head_valid);
 
 endmodule

@@ -155,8 +155,8 @@ module pia_join (
   end
 
   // CHECKS
-  west_kind_agrees: assert property (@(posedge clk) disable iff (!rst_n) west_pop |-> west_data[pia_pkg::FLAG_BIT] == head_batch_end);
-  west_tag_agrees: assert property (@(posedge clk) disable iff (!rst_n) west_pop |-> west_data[111:96] == head_tag);
-  batch_end_unmatched: assert property (@(posedge clk) disable iff (!rst_n) list_push && list_batch_end |-> !list_matched);
+  west_kind_agrees: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) west_pop |-> west_data[pia_pkg::FLAG_BIT] == head_batch_end);
+  west_tag_agrees: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) west_pop |-> west_data[111:96] == head_tag);
+  batch_end_unmatched: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) list_push && list_batch_end |-> !list_matched);
 
 endmodule

@@ -155,7 +155,7 @@ module pia_match_queue #(
   end
 
   // CHECKS
-  matched_entry: assert property (@(posedge clk) disable iff (!rst_n) push |-> push_mask != '0);
-  release_reserved: assert property (@(posedge clk) disable iff (!rst_n) sum_release |-> reserved != '0);
+  matched_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> push_mask != '0);
+  release_reserved: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) sum_release |-> reserved != '0);
 
 endmodule

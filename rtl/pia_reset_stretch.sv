@@ -8,7 +8,8 @@ module pia_reset_stretch (
 
   // The tiles re-register the stretched reset once each along a row and the
   // east and south strips take it through five registers of their own, so
-  // the strips are the last to leave reset. Released waits for them.
+  // the strips are the last to leave reset. Released waits for them, and
+  // falls at the first edge that samples rst_n low, ahead of the stretch.
   localparam int STRETCH_CYCLES = 8;
   localparam int STRIP_DELAY = 5;
   localparam logic [3:0] STRETCH_END = 4'(STRETCH_CYCLES - 1);
@@ -33,7 +34,7 @@ module pia_reset_stretch (
   // OUTPUTS
   always_ff @(posedge clk) begin
     stretched_rst_n <= reset_sample && (hold_count >= STRETCH_END);
-    released <= reset_sample && (hold_count == RELEASE_END);
+    released <= rst_n && reset_sample && (hold_count == RELEASE_END);
   end
 
 endmodule

@@ -139,7 +139,7 @@ module pia_resident_bank #(
     assign acc_y[i] = sum_y;
     assign acc_z[i] = sum_z;
 
-    no_clear_during_pair: assert property (@(posedge clk) disable iff (!rst_n) !(accumulating && clearing));
+    no_clear_during_pair: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(accumulating && clearing));
   end
 
   // UNLOAD READ

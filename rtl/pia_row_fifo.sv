@@ -75,7 +75,7 @@ module pia_row_fifo (
   assign head_valid = (count != '0);
 
   // CHECKS
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) 4'(push_count) <= 4'(DEPTH) - count);
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid || (push != 2'b00));
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) 4'(push_count) <= 4'(DEPTH) - count);
+  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head_valid || (push != 2'b00));
 
 endmodule

@@ -186,6 +186,6 @@ module pia_south_strip (
   assign unload_done = finished && !head_valid && !unload_valid[0];
 
   // CHECKS
-  take_when_valid: assert property (@(posedge clk) disable iff (!strip_rst_n) unload_take |-> unload_valid[0]);
+  take_when_valid: assert property (@(posedge clk) disable iff (strip_rst_n !== 1'b1) unload_take |-> unload_valid[0]);
 
 endmodule

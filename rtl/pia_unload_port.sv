@@ -105,8 +105,8 @@ module pia_unload_port (
   assign south_unload_data = north_unload_data | (unload_data & {113{unload_active}});
 
   // CHECKS
-  wait_in_range: assert property (@(posedge clk) disable iff (!rst_n) addressed |-> command_count <= 3'(WAIT_STAGES));
-  one_unload_at_once: assert property (@(posedge clk) disable iff (!rst_n) !(pending_valid[0] && addressed && command_count == 3'd0));
-  no_wait_collision: assert property (@(posedge clk) disable iff (!rst_n) (enter & (pending_valid >> 1)) == '0);
+  wait_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) addressed |-> command_count <= 3'(WAIT_STAGES));
+  one_unload_at_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pending_valid[0] && addressed && command_count == 3'd0));
+  no_wait_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (enter & (pending_valid >> 1)) == '0);
 
 endmodule

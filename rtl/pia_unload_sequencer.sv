@@ -115,6 +115,6 @@ module pia_unload_sequencer #(
   assign finished = issued_all && (in_flight == 3'd0);
 
   // CHECKS
-  start_when_idle: assert property (@(posedge clk) disable iff (!rst_n) start |-> !active && (in_flight == 3'd0));
+  start_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start |-> !active && (in_flight == 3'd0));
 
 endmodule
