@@ -24,9 +24,10 @@ below is a fault that was shown with a failing case. The plan in
        every later column waits for it. A first count of 26 cycles became
        29 (31 with six residents), and a latency run with sparse matches
        could not see it.
-     - Latency is 14 + P + N, so P + N must not exceed 14. We use N = 4 and
-       P = 9 (27 cycles). Row and force FIFOs in the strips are bypassed
-       when empty. The bound caps ``NUM_RESIDENTS`` at 5.
+     - Latency is 14 + P + N, so P + N must not exceed 14. The plan set
+       N = 4 and P = 9 (27 cycles); trial synthesis then set N = 5 (28
+       cycles). Row and force FIFOs in the strips are bypassed when empty.
+       The bound caps ``NUM_RESIDENTS`` at 5.
      - ``latency``: lone atoms matching every slot of every tile of their
        row; the only run that prints ``latency_cycles``, held to 28 by the
        locked goal.

@@ -270,7 +270,7 @@ BATCH_END record.
 Configuration and residents
 ---------------------------
 
-Every tile holds ``NUM_RESIDENTS`` resident slots (4 in this design), a
+Every tile holds ``NUM_RESIDENTS`` resident slots (5 in this design), a
 table of 32 segments and the configuration registers. A slot holds the
 fields of its RESIDENT record, a valid bit and a force accumulator of three
 signed 32-bit words.
@@ -397,8 +397,8 @@ atom's force and subtracted from the slot's accumulator, both in wrapping
 order in which pairs are added.
 
 A pair outside the cutoff, or a slot that does not match, contributes zero.
-The ATOM_FORCE record of an atom carries the sum over all 16 slots-times-tiles
-of its row, which is zero for an atom that met nothing.
+The ATOM_FORCE record of an atom carries the sum over every slot of the
+four tiles of its row, which is zero for an atom that met nothing.
 
 Batch end and unload
 --------------------

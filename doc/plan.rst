@@ -67,15 +67,18 @@ everything between the ports.
    * - join and force-lane output
      - 1
    * - the atom's own further pairs in its busiest tile, N - 1
-     - 3
+     - 4
    * - three further tiles, 2 each
      - 6
    * - east strip: force FIFO landing, egress register
      - 2
    * - total, 14 + P + N
-     - 27
+     - 28
 
-With P = 9 the bound allows ``NUM_RESIDENTS`` up to 5.
+With P = 9 the bound allows ``NUM_RESIDENTS`` up to 5. The plan started from
+N = 4 (27 cycles). The first synthesis of the tile gave 22,542 cells with
+N = 4 and 23,127 with N = 5, both short of the planned 26,000, so we set
+N = 5, the nearest within the latency bound (run 011).
 
 The pair pipeline's stages, after the issue register, are:
 

@@ -294,7 +294,8 @@ def gen_stalls():
             row = rng.choices(range(NUM_ROWS), weights)[0]
             case.record(case.atom(row, *case.near(centers[row], spread)))
             if rng.random() < 0.02:
-                row, col, slot = (rng.randrange(4) for _ in range(3))
+                row, col = rng.randrange(NUM_ROWS), rng.randrange(NUM_COLS)
+                slot = rng.randrange(NUM_RESIDENTS)
                 case.record(case.resident(row, col, slot,
                                           *case.near(centers[row], spread)))
         if batch == 1:
@@ -320,7 +321,7 @@ def gen_onerow():
     for index in range(360):
         records.append(case.atom(row, *case.near(centers[row], spread)))
         if index % 45 == 44:
-            records.append(case.resident(row, rng.randrange(4), rng.randrange(4),
+            records.append(case.resident(row, rng.randrange(NUM_COLS), rng.randrange(NUM_RESIDENTS),
                                          *case.near(centers[row], spread)))
     records.append(case.batch_end())
     for index in range(120):
@@ -413,9 +414,10 @@ def gen_partial():
                 case.record(case.resident(row, col, slot,
                                           *case.near(centers[row], spread),
                                           type_=type_, tag=tag))
-    # Slots 4 to 7 land on loaded and empty slots alike and must vanish.
-    for row, col, slot in ((0, 0, 4), (0, 1, 5), (0, 3, 7), (1, 2, 5),
-                           (2, 0, 6), (3, 3, 6), (3, 1, 4)):
+    # Slots from NUM_RESIDENTS to 7 land on loaded and empty tiles alike and
+    # must vanish.
+    for row, col, slot in ((0, 0, 5), (0, 1, 5), (0, 3, 7), (1, 2, 5),
+                           (2, 0, 6), (3, 3, 6), (3, 1, 7)):
         case.record(case.resident(row, col, slot,
                                   *case.near(centers[row], spread)))
 
@@ -609,7 +611,7 @@ def gen_reload():
                                     16 * spread * spread])
             return config_record(cutoff_sq, rng.choice([10, 12, 14]),
                                  max(0, cutoff_sq.bit_length() - 15), window)
-        return case.resident(row, rng.randrange(4), rng.randrange(4),
+        return case.resident(row, rng.randrange(NUM_COLS), rng.randrange(NUM_RESIDENTS),
                              *case.near(centers[row], spread))
 
     for batch in range(3):
@@ -762,7 +764,7 @@ def gen_random(seed):
             return case.atom(row, *case.near(centers[row], 3 * spread),
                              type_=rng.choice([0] + [None] * 12))
         if choice < 0.76:
-            return case.resident(row, rng.randrange(4), rng.randrange(8),
+            return case.resident(row, rng.randrange(NUM_COLS), rng.randrange(8),
                                  *case.near(centers[row], spread),
                                  type_=rng.choice([0] + [None] * 8))
         if choice < 0.84:

@@ -2,7 +2,7 @@ from dataclasses import dataclass, field
 
 NUM_ROWS = 4
 NUM_COLS = 4
-NUM_RESIDENTS = 4
+NUM_RESIDENTS = 5
 NUM_SEGMENTS = 32
 
 KIND_ATOM = 1

@@ -2,7 +2,7 @@
 package pia_pkg;
 
   // SIZES
-  localparam int NUM_RESIDENTS = 4;
+  localparam int NUM_RESIDENTS = 5;
   localparam int SLOT_BITS = 3;
   localparam int ROWS = 4;
   localparam int COLS = 4;

@@ -194,7 +194,7 @@ module tile_tb #(
     atom_queue.push_back(atom(4'd1, 3'd0, 16'd7, 8'd1, 1100, 2200, 3200));
     idle(40);
     expect_equal("east atom lane, edges after input edge", east_atom_cycle[7] - sent_cycle[7], 2);
-    expect_equal("force record, edges after input edge (N = 4)", east_cycles[0] - sent_cycle[7], 17);
+    expect_equal("force record, edges after input edge (four matches)", east_cycles[0] - sent_cycle[7], 17);
 
     // LONE UNMATCHED ATOM
     force_queue.push_back(partial(1'b0, 16'd8, 1, 2, 3));
