@@ -149,3 +149,20 @@ tile-clean:
 	rm -rf $(TILE_DIR)
 
 -include flow/top/top.mk
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	@bash scripts/ci.sh
+
+# PICTURES
+# Committed pictures of the layouts, drawn from a stage's DEF by flow/picture.tcl
+PICTURE = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" QT_QPA_PLATFORM=offscreen \
+  openroad -no_splash -exit flow/picture.tcl > $(dir $(1))logs/picture.log 2>&1
+
+.PHONY: tile-picture
+tile-picture: $(TILE_DIR)/7_detail_place.odb
+	@mkdir -p doc/pictures
+	@PICTURE_DEF=$(TILE_DIR)/7_detail_place.def PICTURE_PNG=doc/pictures/pia_tile_placed.png PICTURE_RESOLUTION=0.08 \
+	EXTRA_LEFS= $(call PICTURE,$(TILE_DIR)/)
+	@echo "doc/pictures/pia_tile_placed.png"

@@ -10,3 +10,4 @@ run,last_stage,wns_ps,tns_ps,cells,cell_area_um2,utilization,slvt_share,change
 009,detail_place,-32.5,-1225.5,24292,4282.4,0.604,0.066,trial: placement density 0.80; 0.70 stays
 010,scan_stitch,-216.2,-12387.3,24522,4296.0,0.605,0,floorplan check fails on a DEF with one pin moved and passes once restored
 011,synthesis,,,23127,3816.2,,,NUM_RESIDENTS 5 against 4 (22542 cells); five is nearest the planned 26000 within the latency bound
+012,detail_place,-12.0,-672.9,25103,4441.4,0.595,0.096,NUM_RESIDENTS 5: die 88.56 um, 57.2% after the scan swap; four chains of 1545-1546 flops

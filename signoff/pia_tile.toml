@@ -1,2 +1,65 @@
 include = "signoff/pia_tile.limits.toml"
 design = "designs/pia_tile.json"
+
+[files]
+synth = "build/pia_tile/synth/pia_tile.v"
+def = "build/pia_tile/7_detail_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pia_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pia_tile.sdc"]
+
+# PORT BUDGETS
+# Tile-to-tile links keep about 150 ps inside each tile; the column bus keeps
+# 120 ps for its feedthrough; the straps are static.
+[[timing.port]]
+name = "north_unload_data*"
+modes = ["func"]
+input_ns = [0.0, 0.05]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "tile_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.8]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch toward the next tile"
