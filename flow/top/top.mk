@@ -1,0 +1,91 @@
+# TOP
+TOP_DESIGN := design.json
+TOP_DIR := build/pia_top
+TOP_SDC := constraints/pia_top.sdc
+TOP_SETTINGS := flow/top/settings.tcl
+TOP_SYNTH_SCRIPT := tools/synth_top.tcl
+TOP_PNR_HOOKS := tools/top_hooks.tcl
+TOP_THREADS := 4
+TOP_RTL ?= $(if $(wildcard $(TOP_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))'))
+
+# Views of the hardened tile. Without a timing view the tiles are black boxes,
+# and paths into and out of them are not timed. The top takes the views as
+# they stand and never rebuilds them, so they count by their content alone.
+TILE_LEF ?= $(TILE_DIR)/$(TILE).lef
+TILE_LIB ?= $(firstword $(wildcard $(TILE_DIR)/$(TILE)_SS.lib $(TILE_DIR)/$(TILE)_slow.lib))
+TILE_VIEWS_SUM := $(shell cat $(TILE_LEF) $(TILE_LIB) 2>/dev/null | sha256sum | cut -c1-16)
+
+.PHONY: top-tile-views
+top-tile-views:
+	@test -f $(TILE_LEF) || { echo "no tile abstract at $(TILE_LEF): build the tile's views first"; exit 1; }
+
+# SYNTHESIS
+$(eval $(call content_key,$(TOP_DIR)/synth.key,$(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SCRIPT) tools/tools.mk,pia_top $(TILE_LIB) $(TILE_VIEWS_SUM)))
+
+$(TOP_DIR)/synth/pia_top.v: $(TOP_DIR)/synth.key
+	@test -n "$(TOP_RTL)" || { echo "$(TOP_DESIGN) names no RTL files"; exit 1; }
+	@mkdir -p $(TOP_DIR)/synth $(TOP_DIR)/logs
+	TOP_RTL_FILES="$(TOP_RTL)" TOP_SDC=$(TOP_SDC) SDC_HELPER_DIR=$(SDC_HELPER_DIR) TOP_THREADS=$(TOP_THREADS) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" TILE_LIBS="$(TILE_LIB)" \
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" PLATFORM_RC=$(PLATFORM_RC) \
+	TOP_SYNTH_REPORTS=$(TOP_DIR)/synth/reports TOP_SYNTH_NETLIST=$@ \
+	$(SYNTH) $(TOP_SYNTH_SCRIPT) 2>&1 | tee $(TOP_DIR)/logs/0_synth.log
+
+# LAYOUT STAGES
+# As for the tile, each stage runs from the checkpoint before it and leaves its
+# own, and runs again only when the content of what it reads has changed.
+TOP_STAGES := 1_floorplan 2_pins 3_power 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place
+
+top_script_1_floorplan := flow/top/floorplan.tcl
+top_script_2_pins := flow/top/pins.tcl
+top_script_3_power := flow/top/power.tcl
+top_script_4_scan_swap := flow/scan_swap.tcl
+top_script_5_global_place := flow/top/place.tcl
+top_script_6_scan_stitch := flow/scan_stitch.tcl
+top_script_7_detail_place := flow/top/detail_place.tcl
+
+top_input_1_floorplan := $(TOP_DIR)/synth/pia_top.v
+top_input_2_pins := $(TOP_DIR)/1_floorplan.odb
+top_input_3_power := $(TOP_DIR)/2_pins.odb
+top_input_4_scan_swap := $(TOP_DIR)/3_power.odb
+top_input_5_global_place := $(TOP_DIR)/4_scan_swap.odb
+top_input_6_scan_stitch := $(TOP_DIR)/5_global_place.odb
+top_input_7_detail_place := $(TOP_DIR)/6_scan_stitch.odb
+
+TOP_PNR_ENV = TOP=pia_top TOP_THREADS=$(TOP_THREADS) SETTINGS=$(TOP_SETTINGS) SDC_FILE=$(TOP_SDC) REPORTS=$(TOP_DIR)/reports \
+  PNR_HOOKS=$(TOP_PNR_HOOKS) PNR_LIBS="$(PNR_LIBS) $(TILE_LIB)" PNR_DONT_USE="$(PNR_DONT_USE)" \
+  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(TILE_LEF)" PLATFORM_RC=$(PLATFORM_RC) PLATFORM_TRACKS=$(PLATFORM_TRACKS)
+
+define top_stage
+$(eval $(call content_key,$(TOP_DIR)/$(1).key,$(top_input_$(1)) $(top_script_$(1)) flow/stage.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_PNR_HOOKS) tools/tools.mk,pia_top $(1) $(TILE_LEF) $(TILE_LIB) $(TILE_VIEWS_SUM)))
+
+$(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).key | top-tile-views
+	@mkdir -p $(TOP_DIR)/logs
+	$(TOP_PNR_ENV) STAGE=top_$(call stage_name,$(1)) STAGE_INPUT=$(top_input_$(1)) STAGE_OUTPUT=$$@ \
+	STAGE_SCRIPT=$(top_script_$(1)) $(PNR) flow/stage.tcl 2>&1 | tee $(TOP_DIR)/logs/$(1).log
+endef
+
+$(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
+
+# CHECKS
+# Constraint names, unconstrained endpoints, tile placement and supplies on the
+# placed top, then the floorplan targets on its DEF.
+$(eval $(call content_key,$(TOP_DIR)/checks.key,$(TOP_DIR)/7_detail_place.odb flow/top/checks.tcl $(TOP_SETTINGS) $(TOP_SDC) scripts/check_top_floorplan.py,pia_top checks $(TILE_LIB) $(TILE_VIEWS_SUM)))
+
+$(TOP_DIR)/checks.ok: $(TOP_DIR)/checks.key
+	@rm -f $@
+	TOP=pia_top TOP_THREADS=$(TOP_THREADS) SETTINGS=$(TOP_SETTINGS) SDC_FILE=$(TOP_SDC) REPORTS=$(TOP_DIR)/reports \
+	PNR_LIBS="$(PNR_LIBS)" TILE_LIBS="$(TILE_LIB)" PLATFORM_RC=$(PLATFORM_RC) \
+	CHECK_INPUT=$(TOP_DIR)/7_detail_place.odb $(PNR) flow/top/checks.tcl 2>&1 | tee $(TOP_DIR)/logs/8_checks.log
+	python3 scripts/check_top_floorplan.py --def $(TOP_DIR)/7_detail_place.def \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(TILE_LEF) 2>&1 | tee $(TOP_DIR)/logs/9_floorplan_check.log
+	@touch $@
+
+# TARGETS
+.PHONY: top-synth top-floorplan top-place ci-top
+top-synth: $(TOP_DIR)/synth/pia_top.v
+top-floorplan: $(TOP_DIR)/4_scan_swap.odb
+top-place: $(TOP_DIR)/7_detail_place.odb
+ci-top: $(TOP_DIR)/checks.ok
+	@cat $(TOP_DIR)/reports/top_detail_place.slack.txt
+	@echo "ci-top: placed top in $(TOP_DIR)/7_detail_place.def"
