@@ -461,11 +461,11 @@ domain. A pulse of any length, one cycle included, gives a full reset.
 - ``ingress_ready`` is low in every cycle after an edge that samples
   ``rst_n`` low. It rises again within 24 cycles after the first edge that
   samples ``rst_n`` high, once every tile has left reset.
-- The egress register is cleared by the first edge that samples ``rst_n``
-  low, so ``egress_valid`` is low from the next cycle until the reset has
-  ended. A beat offered in the cycle in which ``rst_n`` first falls is a
-  complete record from before the reset, and may be transferred at that
-  edge.
+- The reset reaches the egress through three registers, because the egress
+  lies across the array from the ``rst_n`` pin. Counting the first edge that
+  samples ``rst_n`` low as edge 0, ``egress_valid`` is low in every cycle
+  after edge 3 until the reset has ended. Beats offered up to edge 3 are
+  complete records from before the reset, and may be transferred.
 - Records inside the block when the reset arrives are lost, including an
   unload in progress.
 - Reset clears the slot valid bits and sets the window to -1. Table,
