@@ -486,7 +486,9 @@ the edge that transfers its ATOM_FORCE record on the egress. It is at most
 28 cycles when the atom waits for nothing but its own pairs: no row buffer
 ahead of it holds a record, no tile is busy with another atom and
 ``egress_ready`` is high. This holds for an atom that matches every slot of
-every tile of its row.
+every tile of its row. An atom that matches no slot of its row takes at most
+14 cycles under the same conditions, because it never enters a tile's pair
+pipeline.
 
 Each row takes one record every two cycles. Each tile evaluates one pair
 per cycle. When atoms meet more residents than that, the row slows down and
