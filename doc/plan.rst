@@ -317,3 +317,71 @@ Top
 - The reset is stretched in the west strip and carried along each row
   through the register in every tile; the east and south strips take it
   through a chain of equal depth.
+
+Floorplan
+---------
+
+Sizes are derived from the measured cells and the ASAP7 grids. Rows are
+0.27 um high and sites 0.054 um wide. The track pitches are 0.036 um (M1 to
+M3), 0.048 um (M4, M5), 0.064 um (M6, M7) and 0.080 um (M8, M9). Their
+least common multiple with the row height is 8.64 um, and a tile side that
+is a multiple of 2.16 um (eight rows and forty sites) keeps rows and sites
+aligned inside the tile.
+
+Tile:
+
+- The first synthesis with five slots gives 3,816 um\ :sup:`2` of cells, and
+  4,267 um\ :sup:`2` once every flop is swapped for its scan twin. At 58%
+  that needs a core of 7,356 um\ :sup:`2`, or 85.8 um square. With 1.08 um
+  margins the die side rounds to 88.56 um (41 x 2.16 um), and the measured
+  utilization after the swap is 57.2% (run 012).
+- Data flows west to east. Lane pins are on M4, each west input at the same
+  height as the east output that faces it, so a tile's east pin meets its
+  neighbour's west pin in one straight wire. ``clk``, ``scan_en`` and the
+  straps sit near the middle of the west edge, in a gap that no east pin
+  uses.
+- The column bus and the unload command are on M5 over the east half of the
+  north and south edges, above the accumulators; each north pin is at the
+  same x as the south pin it faces.
+- The tile routes on M1 to M6. Its grid has M1 rails and M5 and M6 straps,
+  and the M6 straps are the supply pins on which the top lands.
+
+Top:
+
+- The tile pitch is the least multiple of 8.64 um that leaves a channel:
+  95.04 um for the 88.56 um tile, so channels are 6.48 um wide, under the
+  10 um limit. All tiles sit in one orientation.
+- Channels hold routing and clock buffers only. Over the tiles the top routes
+  only on M7, which runs north to south, so nets that cross the array from
+  west to east travel through the south strip, where they can be buffered and
+  registered.
+- The west strip holds the ingress register and a row FIFO level with each
+  row; the east strip holds the force FIFOs level with their rows and the
+  egress stage next to the egress pins; the south strip holds each column's
+  capture register at the column's foot and the unload FIFO at its east end.
+- The top's grid is an M8 and M9 mesh that lands on the tiles' M6 straps
+  through M7. Each rail is fed at the node chip's bumps, taken as 16 um pads
+  on a 43.2 um grid, with feed points on the M9 straps under each pad.
+- IR drop is shared: 1.0% inside a tile and 2.0% in the top grid.
+
+Clock, reset and test
+---------------------
+
+- One clock ``clk`` and one tree per level. The tile's tree is built with a
+  bounded skew. The top's tree drives every tile's ``clk`` pin with matched
+  branches, with buffers only in the strips and channels, and balances the
+  strip registers to the tiles' insertion delay. Skew across every register
+  of the array is held within 100 ps by our own flat-timing script.
+- ``rst_n`` is registered in the west strip, stretched to at least eight
+  cycles and carried along each row through one register in every tile. The
+  east and south strips take it through a chain of equal depth, and the
+  egress through three relay registers along the south strip.
+- Every flop is swapped for ASAP7's SDFH after the floorplan and stitched by
+  location after global placement: four chains a tile, from ``scan_in`` on
+  the west edge to ``scan_out`` on the east edge, each ending in a lockup
+  latch, and four chains in the strips.
+- Tile ports are timed against the mean clock arrival at the tile's
+  registers. A tile-to-tile link keeps about 150 ps inside each tile (800 ps
+  of input and output delay), the column bus keeps 120 ps for its
+  feedthrough, and input paths get 25 ps of extra hold margin for the skew
+  between neighbours.
