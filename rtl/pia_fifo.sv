@@ -1,7 +1,8 @@
 // First-in first-out buffer with a clock gate on every entry.
 module pia_fifo #(
   parameter int WIDTH = 128,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter bit OPEN_ENTRY = 1'b0        // next free entry loads every cycle
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -40,13 +41,23 @@ module pia_fifo #(
   end
 
   // ENTRIES
+  // With OPEN_ENTRY the free entry at the write pointer loads whether or not
+  // a record arrives, so push, which may come straight from a pin, reaches no
+  // clock-gate enable. A full FIFO loads nothing.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic entry_clock;
+    logic entry_enable;
     logic [WIDTH-1:0] entry;
+
+    if (OPEN_ENTRY) begin : g_open
+      assign entry_enable = (count != COUNT_BITS'(DEPTH)) && write_pointer == POINTER_BITS'(i);
+    end else begin : g_on_push
+      assign entry_enable = push && write_pointer == POINTER_BITS'(i);
+    end
 
     pia_clock_gate u_gate (
       .clk(clk),
-      .enable(push && write_pointer == POINTER_BITS'(i)),
+      .enable(entry_enable),
       .scan_en(scan_en),
       .gclk(entry_clock)
     );

@@ -15,9 +15,12 @@ module pia_lane_input #(
 
   localparam int DEPTH = 4;
 
+  // The lane's valid pin has about 150 ps inside the tile, too little to
+  // reach a clock-gate enable, so the buffer keeps its next entry open.
   pia_fifo #(
     .WIDTH(WIDTH),
-    .DEPTH(DEPTH)
+    .DEPTH(DEPTH),
+    .OPEN_ENTRY(1'b1)
   ) u_buffer (
     .clk(clk),
     .rst_n(rst_n),

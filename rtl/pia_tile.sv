@@ -421,7 +421,6 @@ module pia_tile #(
   pia_unload_port u_unload (
     .clk(clk),
     .rst_n(tile_rst_n),
-    .scan_en(scan_en),
     .tile_row(tile_row),
     .south_unload_cmd(south_unload_cmd),
     .north_unload_cmd(north_unload_cmd),

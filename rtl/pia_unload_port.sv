@@ -2,7 +2,6 @@
 module pia_unload_port (
   input  logic clk,
   input  logic rst_n,
-  input  logic scan_en,
   input  logic [1:0] tile_row,
 
   input  logic [pia_pkg::COMMAND_BITS-1:0] south_unload_cmd,    // {valid, row, slot, count}
@@ -77,32 +76,15 @@ module pia_unload_port (
   assign unload_slot = pending_valid[0] ? pending_slot[0] : command_slot;
 
   // UNLOAD REGISTER
-  // The data half is gated and keeps stale contents, so the flag masks it
-  // off the bus in every cycle but the one after the read.
-  logic unload_clock;
-  logic unload_active;
+  // The register holds zero in every cycle but the one after a read, and in
+  // reset, so the bus needs only an OR on its way through the tile.
   logic [112:0] unload_data;
 
-  pia_clock_gate u_unload_gate (
-    .clk(clk),
-    .enable(unload),
-    .scan_en(scan_en),
-    .gclk(unload_clock)
-  );
-
-  always_ff @(posedge unload_clock) begin
-    unload_data <= unload_word;
-  end
-
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      unload_active <= 1'b0;
-    end else begin
-      unload_active <= unload;
-    end
+    unload_data <= (rst_n && unload) ? unload_word : '0;
   end
 
-  assign south_unload_data = north_unload_data | (unload_data & {113{unload_active}});
+  assign south_unload_data = north_unload_data | unload_data;
 
   // CHECKS
   wait_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) addressed |-> command_count <= 3'(WAIT_STAGES));
