@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import math
 import random
 import sys
 from pathlib import Path
@@ -242,22 +243,50 @@ def gen_latency():
     case = Case("latency", 102)
     case.knob(KNOB_MAX_CYCLES, 20000)
     case.knob(KNOB_LATENCY, 1)
-    centers = row_centers(case.rng)
+    rng = case.rng
+    centers = row_centers(rng)
     spread = 1 << 15
+
+    def near(row, type_=None):
+        return case.atom(row, *case.near(centers[row], spread), type_=type_)
+
+    def far(row):
+        # Eight units of 2**16 on one axis are outside window 2.
+        position = case.near(centers[row], spread)
+        position[rng.randrange(3)] += rng.choice([-8, 8]) << 16
+        return case.atom(row, *position)
+
+    def lone(make, pairs):
+        # Each row alone in lane 0, alone in lane 1, and in lane 1 behind
+        # another row's atom in lane 0.
+        for row in range(NUM_ROWS):
+            other = (row + 1 + rng.randrange(NUM_ROWS - 1)) % NUM_ROWS
+            for first, second in ((make(row), None), (None, make(row)),
+                                  (make(other), make(row))):
+                case.beat(first, second)
+                for lane in (first, second):
+                    if lane is not None:
+                        assert case.model.batch.atom_forces[
+                            (lane >> 122) & 3][-1][1] == pairs
+                case.drain()
+                if rng.random() < 0.3:
+                    case.idle(rng.randint(1, 6))
+
+    # Nothing is loaded and the window is -1 after reset.
+    lone(near, 0)
+
     case.records(case.table())
     case.record(standard_config(127, spread))
     case.records(case.residents(centers, spread))
+    case.idle(60)
+    full = NUM_COLS * NUM_RESIDENTS
+    lone(near, full)
+    lone(lambda row: near(row, type_=0), 0)
+
+    case.record(standard_config(2, spread))
     case.idle(40)
-    for index in range(24):
-        row = index % NUM_ROWS
-        atom = case.atom(row, *case.near(centers[row], spread))
-        if index % 2:
-            case.beat(None, atom)
-        else:
-            case.beat(atom)
-        case.drain()
-        if index % 3 == 2:
-            case.idle(6)
+    lone(far, 0)
+    lone(near, full)
     case.record(case.batch_end())
     case.end()
     return case
@@ -342,6 +371,20 @@ def gen_batchend():
     rng = case.rng
     centers = row_centers(rng)
     spread = 1 << 15
+
+    # UNLOADS BACK TO BACK
+    # With no slot loaded, a BATCH_END gives its own record alone. Then the
+    # last slot in unload order, the first, and one between them.
+    def unloads():
+        case.beat(case.batch_end())
+        case.beat(case.batch_end(), case.batch_end())
+        case.beat(case.batch_end())
+        case.drain()
+
+    unloads()
+    for row, col, slot in ((3, 3, 4), (0, 0, 0), (2, 1, 3)):
+        case.beat(case.resident(row, col, slot, *centers[row]))
+        unloads()
     case.records(case.table())
     case.record(standard_config(127, spread))
     case.records(case.residents(centers, spread, cols=[0, 2], slots=[0, 2]))
@@ -384,6 +427,31 @@ def gen_batchend():
                 case.drain()
     case.beat(case.batch_end(), case.batch_end())
     case.record(case.batch_end())
+
+    # Every slot loaded. The next BATCH_END arrives at growing distances
+    # from the last, under a held and then a free egress.
+    case.drain()
+    case.records(case.residents(centers, spread))
+    for _ in range(40):
+        case.record(atom())
+    case.knob(KNOB_EGRESS_HOLD, 120)
+    case.beat(case.batch_end(), case.batch_end())
+    case.beat(case.batch_end())
+    for gap in range(0, 64, 6):
+        case.record(atom())
+        case.record(case.batch_end())
+        case.idle(gap)
+
+    # Unloads under random and stretched backpressure
+    for mode in (EGRESS_RANDOM, EGRESS_STRETCHES):
+        case.knob(KNOB_EGRESS_MODE, mode)
+        for pct in (10, 30, 50, 70, 90):
+            case.knob(KNOB_EGRESS_PCT, pct)
+            for _ in range(rng.randint(0, 6)):
+                case.record(atom())
+            case.record(case.batch_end())
+            if rng.random() < 0.5:
+                case.record(case.batch_end())
     case.end()
     return case
 
@@ -581,8 +649,99 @@ def gen_wrap():
     case.record(case.atom(2, half - 1, half - 1, half - 1, charge=-32768))
     case.record(case.atom(2, half + 1, 1, top, charge=-32768))
     case.record(case.batch_end())
+
+    sweep_every_slot(case)
     case.end()
     return case
+
+
+def sweep_every_slot(case):
+    """Window edges, table segments and unloads in all 80 slots.
+
+    All slots of a row sit at one position, so an atom meets every slot of
+    its row at the same delta and the same table segment.
+    """
+    rng = case.rng
+    unit = 1 << 16
+    places = [[rng.randrange(BOX) for _ in range(3)] for _ in range(NUM_ROWS)]
+
+    def charge():
+        return rng.choice([-1, 1]) * rng.randint(8192, 32767)
+
+    planned = {}
+
+    def atom(row, delta, pairs):
+        record = case.atom(row, *(p + d for p, d in zip(places[row], delta)),
+                           charge=charge())
+        planned[(record >> 96) & 0xFFFF] = pairs
+        case.record(record)
+
+    def close_batch():
+        case.record(case.batch_end())
+        case.flush()
+        batch = case.model.segments[-1][-2]
+        seen = {(record >> 96) & 0xFFFF: pairs
+                for row in batch.atom_forces for record, pairs in row}
+        assert all(seen[tag] == pairs for tag, pairs in planned.items())
+        planned.clear()
+        assert len(batch.unload) == NUM_ROWS * NUM_COLS * NUM_RESIDENTS
+        assert all(record & ((1 << 96) - 1) for record in batch.unload)
+
+    full = NUM_COLS * NUM_RESIDENTS
+    for row in range(NUM_ROWS):
+        for col in range(NUM_COLS):
+            for slot in range(NUM_RESIDENTS):
+                case.record(case.resident(row, col, slot, *places[row],
+                                          charge=charge()))
+
+    # WINDOW EDGES
+    # Top bytes L and ~L pass, L + 1 and ~L - 1 fail. The other two axes
+    # stay at top byte 0 or -1, which every window from 0 up passes. The
+    # windows set and clear each of bits 0 to 6 at both edges.
+    for window in (0, 1, 42, 85, 63, 64, 126, 127):
+        case.record(config_record((1 << 48) - 1, 12, 33, window))
+        low = ~window
+        edges = [(window * unit + unit - 1, full), (low * unit, full)]
+        if window < 127:
+            edges.append(((window + 1) * unit, 0))
+        if low > -128:
+            edges.append((low * unit - 1, 0))
+        for row in range(NUM_ROWS):
+            for axis in range(3):
+                for edge, pairs in edges:
+                    delta = [rng.randrange(-unit, unit) for _ in range(3)]
+                    delta[axis] = edge
+                    atom(row, delta, pairs)
+    for window in (-1, -2, -43, -86, -128):
+        case.record(config_record((1 << 48) - 1, 12, 33, window))
+        for row in range(NUM_ROWS):
+            for spread in (unit, 1 << 23):
+                atom(row, [rng.randrange(-spread, spread) for _ in range(3)], 0)
+    close_batch()
+
+    # TABLE SEGMENTS
+    # Every segment in every tile, once with a random table and once with
+    # its complement, so each value and slope bit is seen at 0 and at 1.
+    table_shift = 24
+    cutoff_sq = 1 << (table_shift + 15)
+    case.record(config_record(cutoff_sq, 12, table_shift, 127))
+    values = [(rng.randint(-32768, 32767), rng.randint(-32768, 32767))
+              for _ in range(NUM_SEGMENTS)]
+    for table in (values, [(~value, ~slope) for value, slope in values]):
+        case.records(table_record(segment, value, slope)
+                     for segment, (value, slope) in enumerate(table))
+        for row in range(NUM_ROWS):
+            for segment in range(NUM_SEGMENTS):
+                index = (segment << 10) | rng.randint(256, 1023)
+                target = (index << table_shift) + rng.randrange(1 << table_shift)
+                side = [rng.randint(-(1 << 14), 1 << 14) for _ in range(2)]
+                main = math.isqrt(target - side[0] ** 2 - side[1] ** 2)
+                delta = [rng.choice([-1, 1]) * main] + side
+                rng.shuffle(delta)
+                r2 = sum(d * d for d in delta)
+                assert r2 < cutoff_sq and (r2 >> table_shift) >> 10 == segment
+                atom(row, delta, full)
+        close_batch()
 
 
 def gen_reload():

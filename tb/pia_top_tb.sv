@@ -51,7 +51,9 @@ module pia_top_tb;
 
   localparam int POWER_UP_CYCLES = 5;
   localparam int READY_LIMIT     = 24;  // cycles from reset release to ingress_ready
+  localparam int EGRESS_RESET_EDGES = 3;  // edges for which beats from before a reset may still leave
   localparam int LATENCY_LIMIT   = 28;
+  localparam int UNMATCHED_LATENCY_LIMIT = 14;
   localparam int STALL_LIMIT     = 3000;
   localparam int TAIL_CYCLES     = 200;
 
@@ -117,7 +119,11 @@ module pia_top_tb;
   logic   finished = 1'b0;
   logic   reset_acted = 1'b0;
   logic   checks_on = 1'b0;
+  logic   egress_checks_on = 1'b0;
   logic   prev_rst_low = 1'b0;
+  longint reset_first_edge = 0;     // edge 0 of the latest reset
+  longint egress_quiet_until = 0;   // last edge that must see egress_valid low
+  logic   abandon_pending = 1'b0;
   logic   ready_wait_active = 1'b0;
   int     ready_wait = 0;
   int     power_up_left = POWER_UP_CYCLES;
@@ -177,6 +183,7 @@ module pia_top_tb;
   longint batch_ends_seen = 0;
   longint discarded = 0;
   longint resets_applied = 0;
+  longint late_records = 0;         // taken between edges 1 and 3 of a reset
   longint segment_atoms_in = 0;
   longint segment_batch_ends_in = 0;
   longint segment_atoms_out = 0;
@@ -185,6 +192,8 @@ module pia_top_tb;
   // figures
   longint worst_latency = 0;
   logic [15:0] worst_latency_tag = '0;
+  longint worst_unmatched_latency = 0;
+  longint unmatched_atoms = 0;
   longint segment_atom_total = 0;
   longint window_first = 0;
   longint window_last = 0;
@@ -206,8 +215,20 @@ module pia_top_tb;
     return int'(random32() % 32'(limit));
   endfunction
 
+  // Random draws stand in statements of their own, never in a concatenation,
+  // a ?: or after && or ||, because simulators differ in the order and the
+  // number of calls there, and the stimulus would differ between them.
   function automatic logic [127:0] random128();
-    return {random32(), random32(), random32(), random32()};
+    logic [127:0] value;
+    for (int word = 0; word < 4; word++) value[32 * word +: 32] = random32();
+    return value;
+  endfunction
+
+  function automatic logic [255:0] random256();
+    logic [255:0] value;
+    value[127:0] = random128();
+    value[255:128] = random128();
+    return value;
   endfunction
 
   task automatic fail(string message);
@@ -320,7 +341,9 @@ module pia_top_tb;
     automatic logic [3:0] kind = record[127:124];
     automatic int row = int'(record[123:122]);
     automatic logic [151:0] expected;
+    automatic longint latency;
     armed_records++;
+    if (abandon_pending) late_records++;
     case (kind)
       4'd1: begin
         if (row_head[row] == row_tail[row]) begin
@@ -341,11 +364,20 @@ module pia_top_tb;
           fail($sformatf("ATOM_FORCE in row %0d before its ATOM was taken", row));
           return;
         end
-        if (cycle - stamp_mem[row][stamp_head[row] % ROW_DEPTH] > worst_latency) begin
-          worst_latency = cycle - stamp_mem[row][stamp_head[row] % ROW_DEPTH];
+        latency = cycle - stamp_mem[row][stamp_head[row] % ROW_DEPTH];
+        stamp_head[row]++;
+        if (latency_on && expected[151:128] == '0) begin
+          unmatched_atoms++;
+          if (latency > worst_unmatched_latency) worst_unmatched_latency = latency;
+          if (latency > UNMATCHED_LATENCY_LIMIT) begin
+            fail($sformatf("latency %0d cycles of unmatched atom tag %04h in row %0d, above %0d",
+                           latency, record[111:96], row, UNMATCHED_LATENCY_LIMIT));
+            return;
+          end
+        end else if (latency > worst_latency) begin
+          worst_latency = latency;
           worst_latency_tag = record[111:96];
         end
-        stamp_head[row]++;
         if (segment_atoms_out == window_first) window_start_cycle = cycle;
         if (segment_atoms_out > window_first && segment_atoms_out <= window_last)
           window_pairs += longint'(expected[151:128]);
@@ -447,6 +479,7 @@ module pia_top_tb;
       end
       return;
     end
+    if (abandon_pending) return;
     forever begin
       if (gap_left > 0) begin
         gap_left--;
@@ -577,14 +610,18 @@ module pia_top_tb;
       EGRESS_STRETCHES: begin
         if (phase_left == 0) begin
           phase_kind = random_below(3);
-          phase_left = phase_kind == 0 ? 20 + random_below(300)
-                     : phase_kind == 1 ? 20 + random_below(150)
-                     : 10 + random_below(80);
+          case (phase_kind)
+            0:       phase_left = 20 + random_below(300);
+            1:       phase_left = 20 + random_below(150);
+            default: phase_left = 10 + random_below(80);
+          endcase
         end
         phase_left--;
-        ready_drive = phase_kind == 0 ? 1'b0
-                    : phase_kind == 1 ? random_below(100) < egress_pct
-                    : 1'b1;
+        case (phase_kind)
+          0:       ready_drive = 1'b0;
+          1:       ready_drive = random_below(100) < egress_pct;
+          default: ready_drive = 1'b1;
+        endcase
       end
       EGRESS_HOLD_LOW: begin
         if (egress_hold_left > 0) begin
@@ -606,6 +643,8 @@ module pia_top_tb;
     end
     if (latency_on) begin
       $display("FIGURE latency_cycles %0d", worst_latency);
+      $display("BENCH latency: worst %0d cycles matched, %0d cycles over %0d unmatched atoms",
+               worst_latency, worst_unmatched_latency, unmatched_atoms);
       if (worst_latency > LATENCY_LIMIT) begin
         fail($sformatf("latency %0d cycles (atom tag %04h) above %0d",
                        worst_latency, worst_latency_tag, LATENCY_LIMIT));
@@ -623,9 +662,9 @@ module pia_top_tb;
                window_pairs, window_end_cycle - window_start_cycle, window_first,
                window_last, segment_atom_total);
     end
-    $display("BENCH counts: test %s, %0d cycles, %0d beats and %0d records in, ATOM_FORCE %0d, RESIDENT_FORCE %0d, BATCH_END %0d checked, %0d dropped by %0d resets",
+    $display("BENCH counts: test %s, %0d cycles, %0d beats and %0d records in, ATOM_FORCE %0d, RESIDENT_FORCE %0d, BATCH_END %0d checked, %0d of them during a reset, %0d dropped by %0d resets",
              case_name, cycle, beats_in, records_in, atom_forces_seen,
-             resident_forces_seen, batch_ends_seen, discarded, resets_applied);
+             resident_forces_seen, batch_ends_seen, late_records, discarded, resets_applied);
     $display("BENCH PASS");
     finished = 1'b1;
     $finish;
@@ -655,13 +694,15 @@ module pia_top_tb;
     if (rng_state == 0) rng_state = 32'h1;
     $readmemh($sformatf("tests/cases/%s.stim", case_name), stim_mem);
     $readmemh($sformatf("tests/cases/%s.exp", case_name), exp_mem);
-    if (stim_mem[0][287:280] == 8'h00 || exp_ctl(0) == 8'h00) begin
-      $display("BENCH ERROR: no case files for %s", case_name);
-      $display("BENCH FAIL");
-      $finish;
-    end
     exp_ptr = 0;
-    start_segment();
+    // Fail a missing case at the first clock edge, because a $finish at
+    // time 0 left the simulation running.
+    if (stim_mem[0][287:280] == 8'h00 || exp_ctl(0) == 8'h00) begin
+      @(posedge clk);
+      fail("no case files");
+    end else begin
+      start_segment();
+    end
   end
 
   // SAMPLE AND CHECK
@@ -679,25 +720,38 @@ module pia_top_tb;
     if (!failed && !finished) begin
       cycle++;
       checks_on = reset_acted;
+      if (reset_acted && cycle > reset_first_edge + EGRESS_RESET_EDGES) egress_checks_on = 1'b1;
       if (cycle > max_cycles) fail($sformatf("watchdog: run longer than %0d cycles", max_cycles));
 
-      // output checks, from the edge after the first reset edge on
+      // ingress_ready, from the edge after the first reset edge on
       if (checks_on) begin
-        if ($isunknown(s_ready) || $isunknown(s_evalid))
-          fail($sformatf("ingress_ready %b or egress_valid %b unknown", s_ready, s_evalid));
-        if (s_evalid == 2'b10) fail("egress_valid is 2'b10");
+        if ($isunknown(s_ready))
+          fail($sformatf("ingress_ready %b unknown", s_ready));
         if (prev_rst_low && s_ready !== 1'b0)
           fail("ingress_ready high in a cycle after an edge sampling rst_n low");
-        if (prev_rst_low && s_evalid !== 2'b00)
-          fail("egress_valid high in a cycle after an edge sampling rst_n low");
         if (ready_wait_active) begin
           ready_wait++;
           if (s_ready === 1'b1) ready_wait_active = 1'b0;
           else if (ready_wait >= READY_LIMIT)
             fail($sformatf("ingress_ready still low %0d cycles after reset", ready_wait));
         end
+      end
+
+      // egress
+      // The power-up reset takes three edges to reach the egress, so the
+      // egress is judged from edge 4 of the first reset on. Beats offered
+      // up to edge 3 of a later reset still belong to the old segment.
+      if (egress_checks_on) begin
+        if ($isunknown(s_evalid))
+          fail($sformatf("egress_valid %b unknown", s_evalid));
+        if (s_evalid == 2'b10) fail("egress_valid is 2'b10");
+        if (cycle > reset_first_edge + EGRESS_RESET_EDGES && cycle <= egress_quiet_until
+            && s_evalid !== 2'b00)
+          fail($sformatf("egress_valid %b in the cycle before edge %0d of a reset, after edge %0d",
+                         s_evalid, cycle - reset_first_edge, EGRESS_RESET_EDGES));
         if (hold_pending && (s_evalid !== hold_valid || s_edata[127:0] !== hold_data[127:0]
-                             || (s_evalid[1] && s_edata[255:128] !== hold_data[255:128])))
+                             || (s_evalid[1] && s_edata[255:128] !== hold_data[255:128]))
+            && !(s_evalid == 2'b00 && cycle > reset_first_edge && cycle <= egress_quiet_until))
           fail($sformatf("offered egress beat changed before transfer: %b %064h became %b %064h",
                          hold_valid, hold_data, s_evalid, s_edata));
         if (!failed && s_evalid != 2'b00 && s_eready) begin
@@ -705,13 +759,21 @@ module pia_top_tb;
           check_record(s_edata[127:0]);
           if (s_evalid[1] && !failed) check_record(s_edata[255:128]);
         end
-        hold_pending = s_evalid != 2'b00 && !s_eready && s_rst;
+        hold_pending = s_evalid != 2'b00 && !s_eready;
         hold_valid = s_evalid;
         hold_data = s_edata;
       end
 
+      // The old segment is given up once its last beats may have left.
+      if (!failed && abandon_pending && cycle >= reset_first_edge + EGRESS_RESET_EDGES) begin
+        abandon_pending = 1'b0;
+        abandon_segment();
+      end
+
       // ingress transfer
       if (s_rst && s_ready === 1'b1 && s_ivalid != 2'b00 && checks_on) begin
+        if (abandon_pending)
+          fail("ingress beat taken within three edges of a reset, while every tile is still in reset");
         if (!offer || s_ivalid !== offer_valid
             || (s_ivalid[0] && s_idata[127:0] !== offer_data[127:0])
             || (s_ivalid[1] && s_idata[255:128] !== offer_data[255:128]))
@@ -723,7 +785,11 @@ module pia_top_tb;
 
       // reset edges
       if (!s_rst) begin
-        if (!prev_rst_low && reset_acted) abandon_segment();
+        if (!prev_rst_low) begin
+          reset_first_edge = cycle;
+          if (reset_acted) abandon_pending = 1'b1;
+        end
+        egress_quiet_until = cycle + EGRESS_RESET_EDGES + 1;
         reset_acted = 1'b1;
         prev_rst_low = 1'b1;
         ready_wait_active = 1'b0;
@@ -757,7 +823,8 @@ module pia_top_tb;
           plan_reset();
           next_offer();
         end
-        plan_egress();
+        if (started) plan_egress();
+        else ready_drive = 1'b0;
         if (ending) begin
           tail_left--;
           if (tail_left == 0) finish_run();
@@ -778,12 +845,15 @@ module pia_top_tb;
       if (junk_on && !offer_valid[1]) ingress_data[255:128] = random128();
     end else begin
       ingress_valid = 2'b00;
-      ingress_data = junk_on ? {random128(), random128()} : '0;
+      ingress_data = '0;
+      if (junk_on) ingress_data = random256();
     end
     // A beat that ingress_ready turns away may be changed or dropped.
-    if (junk_on && checks_on && ingress_ready === 1'b0 && random_below(4) == 0) begin
-      ingress_valid = 2'(random32());
-      ingress_data = {random128(), random128()};
+    if (junk_on && checks_on && ingress_ready === 1'b0) begin
+      if (random_below(4) == 0) begin
+        ingress_valid = 2'(random32());
+        ingress_data = random256();
+      end
     end
   end
 
