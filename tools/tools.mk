@@ -1,6 +1,6 @@
 # TOOLS
 # Runs repeat exactly only at a fixed thread count, so every tool gets the same one.
-THREADS := 6
+THREADS := 8
 
 SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
@@ -33,6 +33,10 @@ TECH_LEF := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,L R SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 PLATFORM_RC := $(PLATFORM_DIR)/setRC.tcl
 PLATFORM_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+PLATFORM_RCX := $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
 
 # Liberty of one flavour at one corner, in the kit's file names
 kit_libs = $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib \
@@ -45,7 +49,18 @@ kit_libs = $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib \
 SYNTH_LIBS := $(call kit_libs,LVT,SS) $(call kit_libs,RVT,SS)
 PNR_LIBS := $(SYNTH_LIBS) $(call kit_libs,SLVT,SS)
 
+# Hold repair from the clock tree on, and the views for the top, at the other corners
+corner_libs = $(foreach vt,LVT RVT SLVT,$(call kit_libs,$(vt),$(1)))
+PNR_FAST_LIBS := $(call corner_libs,FF)
+PNR_TYPICAL_LIBS := $(call corner_libs,TT)
+
 # Cells barred in synthesis. DFFHQx4 has no scan twin, and RVT flops would break the LVT choice above.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* \
                   DFFHQN*_ASAP7_75t_R
 PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
+
+# OWN CHECKS
+# The flat timing sessions and the scan shift simulation run on four threads of their own.
+CHECK_THREADS := 4
+TIMING_SESSION := laypnr -threads $(CHECK_THREADS) -no_splash -exit
+SCAN_SIM := poppy sim -nospecify --threads $(CHECK_THREADS)
