@@ -24,7 +24,24 @@ module pia_credit_counter #(
   assign available = (credits_held != '0);
 
   // CHECKS
-  send_with_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> available);
-  no_excess_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit && !send |-> credits_held != COUNT_BITS'(CREDITS));
+  // The checks wait until this block has been held in reset for eight
+  // cycles, as the stretched reset does. Power-up values that pass down the
+  // reset pipeline are shorter than that.
+`ifndef SYNTHESIS
+  /* verilator lint_off PROCASSINIT */
+  bit reset_seen = 1'b0;
+  int reset_cycles = 0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk) begin
+    reset_cycles <= (rst_n !== 1'b1) ? reset_cycles + 1 : 0;
+    if (reset_cycles >= 7) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  send_with_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) send |-> available);
+  no_excess_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) credit && !send |-> credits_held != COUNT_BITS'(CREDITS));
+`endif
 
 endmodule

@@ -66,7 +66,24 @@ module pia_egress_stage (
   end
 
   // CHECKS
-  offer_with_space: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) offered |-> space);
-  lane_zero_first: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) offer_valid != 2'b10);
+  // The checks wait until this block has been held in reset for eight
+  // cycles, as the stretched reset does. Power-up values that pass down the
+  // reset pipeline are shorter than that.
+`ifndef SYNTHESIS
+  /* verilator lint_off PROCASSINIT */
+  bit reset_seen = 1'b0;
+  int reset_cycles = 0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk) begin
+    reset_cycles <= (rst_n !== 1'b1) ? reset_cycles + 1 : 0;
+    if (reset_cycles >= 7) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  offer_with_space: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) offered |-> space);
+  lane_zero_first: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) offer_valid != 2'b10);
+`endif
 
 endmodule

@@ -155,8 +155,25 @@ module pia_join (
   end
 
   // CHECKS
-  west_kind_agrees: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) west_pop |-> west_data[pia_pkg::FLAG_BIT] == head_batch_end);
-  west_tag_agrees: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) west_pop |-> west_data[111:96] == head_tag);
-  batch_end_unmatched: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) list_push && list_batch_end |-> !list_matched);
+  // The checks wait until this block has been held in reset for eight
+  // cycles, as the stretched reset does. Power-up values that pass down the
+  // reset pipeline are shorter than that.
+`ifndef SYNTHESIS
+  /* verilator lint_off PROCASSINIT */
+  bit reset_seen = 1'b0;
+  int reset_cycles = 0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk) begin
+    reset_cycles <= (rst_n !== 1'b1) ? reset_cycles + 1 : 0;
+    if (reset_cycles >= 7) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  west_kind_agrees: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) west_pop |-> west_data[pia_pkg::FLAG_BIT] == head_batch_end);
+  west_tag_agrees: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) west_pop |-> west_data[111:96] == head_tag);
+  batch_end_unmatched: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) list_push && list_batch_end |-> !list_matched);
+`endif
 
 endmodule

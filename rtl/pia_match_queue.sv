@@ -155,7 +155,24 @@ module pia_match_queue #(
   end
 
   // CHECKS
-  matched_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> push_mask != '0);
-  release_reserved: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) sum_release |-> reserved != '0);
+  // The checks wait until this block has been held in reset for eight
+  // cycles, as the stretched reset does. Power-up values that pass down the
+  // reset pipeline are shorter than that.
+`ifndef SYNTHESIS
+  /* verilator lint_off PROCASSINIT */
+  bit reset_seen = 1'b0;
+  int reset_cycles = 0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk) begin
+    reset_cycles <= (rst_n !== 1'b1) ? reset_cycles + 1 : 0;
+    if (reset_cycles >= 7) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  matched_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) push |-> push_mask != '0);
+  release_reserved: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) sum_release |-> reserved != '0);
+`endif
 
 endmodule

@@ -139,7 +139,6 @@ module pia_resident_bank #(
     assign acc_y[i] = sum_y;
     assign acc_z[i] = sum_z;
 
-    no_clear_during_pair: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(accumulating && clearing));
   end
 
   // UNLOAD READ
@@ -151,5 +150,27 @@ module pia_resident_bank #(
       end
     end
   end
+
+  // CHECKS
+  // The checks wait until this block has been held in reset for eight
+  // cycles, as the stretched reset does. Power-up values that pass down the
+  // reset pipeline are shorter than that.
+`ifndef SYNTHESIS
+  /* verilator lint_off PROCASSINIT */
+  bit reset_seen = 1'b0;
+  int reset_cycles = 0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk) begin
+    reset_cycles <= (rst_n !== 1'b1) ? reset_cycles + 1 : 0;
+    if (reset_cycles >= 7) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  for (genvar i = 0; i < NUM_RESIDENTS; i++) begin : g_check
+    no_clear_during_pair: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(g_slot[i].accumulating && g_slot[i].clearing));
+  end
+`endif
 
 endmodule

@@ -75,7 +75,24 @@ module pia_row_fifo (
   assign head_valid = (count != '0);
 
   // CHECKS
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) 4'(push_count) <= 4'(DEPTH) - count);
-  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head_valid || (push != 2'b00));
+  // The checks wait until this block has been held in reset for eight
+  // cycles, as the stretched reset does. Power-up values that pass down the
+  // reset pipeline are shorter than that.
+`ifndef SYNTHESIS
+  /* verilator lint_off PROCASSINIT */
+  bit reset_seen = 1'b0;
+  int reset_cycles = 0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk) begin
+    reset_cycles <= (rst_n !== 1'b1) ? reset_cycles + 1 : 0;
+    if (reset_cycles >= 7) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) 4'(push_count) <= 4'(DEPTH) - count);
+  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) pop |-> head_valid || (push != 2'b00));
+`endif
 
 endmodule

@@ -87,8 +87,25 @@ module pia_unload_port (
   assign south_unload_data = north_unload_data | unload_data;
 
   // CHECKS
-  wait_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) addressed |-> command_count <= 3'(WAIT_STAGES));
-  one_unload_at_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pending_valid[0] && addressed && command_count == 3'd0));
-  no_wait_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (enter & (pending_valid >> 1)) == '0);
+  // The checks wait until this block has been held in reset for eight
+  // cycles, as the stretched reset does. Power-up values that pass down the
+  // reset pipeline are shorter than that.
+`ifndef SYNTHESIS
+  /* verilator lint_off PROCASSINIT */
+  bit reset_seen = 1'b0;
+  int reset_cycles = 0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk) begin
+    reset_cycles <= (rst_n !== 1'b1) ? reset_cycles + 1 : 0;
+    if (reset_cycles >= 7) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  wait_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) addressed |-> command_count <= 3'(WAIT_STAGES));
+  one_unload_at_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(pending_valid[0] && addressed && command_count == 3'd0));
+  no_wait_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (enter & (pending_valid >> 1)) == '0);
+`endif
 
 endmodule
