@@ -5,6 +5,9 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
+.DEFAULT_GOAL := all
+.PHONY: all
+
 # TILE
 TILE := pia_tile
 TILE_DIR := build/$(TILE)
@@ -45,7 +48,8 @@ $(TILE_DIR)/synth/$(TILE).v: $(TILE_DIR)/synth.key
 
 # LAYOUT STAGES
 # Every stage is one run of the router from the checkpoint before it, and leaves a checkpoint of its own.
-TILE_STAGES := 1_floorplan 2_power 3_pins 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place
+TILE_STAGES := 1_floorplan 2_power 3_pins 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place \
+  8_cts 9_global_route 10_detail_route
 
 script_1_floorplan := flow/tile/floorplan.tcl
 script_2_power := flow/tile/power.tcl
@@ -54,6 +58,9 @@ script_4_scan_swap := flow/scan_swap.tcl
 script_5_global_place := flow/tile/place.tcl
 script_6_scan_stitch := flow/scan_stitch.tcl
 script_7_detail_place := flow/tile/detail_place.tcl
+script_8_cts := flow/tile/cts.tcl
+script_9_global_route := flow/tile/global_route.tcl
+script_10_detail_route := flow/tile/detail_route.tcl
 
 input_1_floorplan := $(TILE_DIR)/synth/$(TILE).v
 input_2_power := $(TILE_DIR)/1_floorplan.odb
@@ -62,20 +69,30 @@ input_4_scan_swap := $(TILE_DIR)/3_pins.odb
 input_5_global_place := $(TILE_DIR)/4_scan_swap.odb
 input_6_scan_stitch := $(TILE_DIR)/5_global_place.odb
 input_7_detail_place := $(TILE_DIR)/6_scan_stitch.odb
+input_8_cts := $(TILE_DIR)/7_detail_place.odb
+input_9_global_route := $(TILE_DIR)/8_cts.odb
+input_10_detail_route := $(TILE_DIR)/9_global_route.odb
+
+# From the clock tree on, the fast corner is loaded for hold, and later stages read the constraints behind the tree.
+corners_8_cts := PNR_FAST_LIBS="$(PNR_FAST_LIBS)"
+corners_9_global_route := PNR_FAST_LIBS="$(PNR_FAST_LIBS)" CLOCK_TREE_BUILT=1
+corners_10_detail_route := PNR_FAST_LIBS="$(PNR_FAST_LIBS)" CLOCK_TREE_BUILT=1
 
 stage_name = $(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1))
 
 PNR_ENV = TOP=$(TILE) SETTINGS=$(TILE_SETTINGS) SDC_FILE=$(TILE_SDC) REPORTS=$(TILE_DIR)/reports \
   PNR_HOOKS=$(PNR_HOOKS) PNR_LIBS="$(PNR_LIBS)" PNR_DONT_USE="$(PNR_DONT_USE)" \
-  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" PLATFORM_RC=$(PLATFORM_RC) PLATFORM_TRACKS=$(PLATFORM_TRACKS)
+  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" PLATFORM_RC=$(PLATFORM_RC) PLATFORM_TRACKS=$(PLATFORM_TRACKS) \
+  PLATFORM_RCX=$(PLATFORM_RCX)
 
 define tile_stage
-$(eval $(call content_key,$(TILE_DIR)/$(1).key,$(input_$(1)) $(script_$(1)) flow/stage.tcl $(TILE_SETTINGS) $(TILE_SDC) $(PNR_HOOKS) tools/tools.mk,$(TILE) $(1)))
+$(eval $(call content_key,$(TILE_DIR)/$(1).key,$(input_$(1)) $(script_$(1)) flow/stage.tcl $(TILE_SETTINGS) $(TILE_SDC) $(PNR_HOOKS) tools/tools.mk,$(TILE) $(1) $(corners_$(1))))
 
 $(TILE_DIR)/$(1).odb: $(TILE_DIR)/$(1).key
 	@mkdir -p $(TILE_DIR)/logs
 	@echo "$(TILE) $(1): $(script_$(1)) on $(input_$(1))"
-	@$(PNR_ENV) STAGE=$(call stage_name,$(1)) STAGE_INPUT=$(input_$(1)) STAGE_OUTPUT=$$@ STAGE_SCRIPT=$(script_$(1)) \
+	@$(PNR_ENV) $(corners_$(1)) STAGE=$(call stage_name,$(1)) STAGE_INPUT=$(input_$(1)) STAGE_OUTPUT=$$@ \
+	STAGE_SCRIPT=$(script_$(1)) \
 	$(PNR) flow/stage.tcl > $(TILE_DIR)/logs/$(1).log 2>&1 || { tail -20 $(TILE_DIR)/logs/$(1).log; exit 1; }
 	@cat $(TILE_DIR)/reports/$(call stage_name,$(1)).summary | tr '\n' ' '; echo
 endef
@@ -83,7 +100,8 @@ endef
 $(foreach stage,$(TILE_STAGES),$(eval $(call tile_stage,$(stage))))
 
 # TARGETS
-.PHONY: tile-synth tile-floorplan tile-power tile-pins tile-scan-swap tile-global-place tile-scan-stitch tile-place
+.PHONY: tile-synth tile-floorplan tile-power tile-pins tile-scan-swap tile-global-place tile-scan-stitch tile-place \
+  tile-cts tile-global-route tile-route
 tile-synth: $(TILE_DIR)/synth/$(TILE).v
 tile-floorplan: $(TILE_DIR)/1_floorplan.odb
 tile-power: $(TILE_DIR)/2_power.odb
@@ -92,19 +110,58 @@ tile-scan-swap: $(TILE_DIR)/4_scan_swap.odb
 tile-global-place: $(TILE_DIR)/5_global_place.odb
 tile-scan-stitch: $(TILE_DIR)/6_scan_stitch.odb
 tile-place: $(TILE_DIR)/7_detail_place.odb
+tile-cts: $(TILE_DIR)/8_cts.odb
+tile-global-route: $(TILE_DIR)/9_global_route.odb
+tile-route: $(TILE_DIR)/10_detail_route.odb
 
 # VIEWS FOR THE TOP
-# An abstract, an early timing view with ideal clocks, and the pin plan, all from the placed tile
-.PHONY: tile-abstract
+# All from the routed tile. Each corner's Liberty and SPEF come from a session of their own with that corner alone
+# loaded, since a session with several gives every view the slow clock-to-output.
+TILE_ROUTED := $(TILE_DIR)/10_detail_route.odb
+TILE_VIEWS := $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/$(TILE).v $(TILE_DIR)/$(TILE).gds \
+  $(foreach corner,SS TT FF,$(TILE_DIR)/$(TILE)_$(corner).lib)
+view_libs_SS := $(PNR_LIBS)
+view_libs_TT := $(PNR_TYPICAL_LIBS)
+view_libs_FF := $(PNR_FAST_LIBS)
+
+.PHONY: tile-views tile-abstract tile-gds
+all: tile-views
+tile-views: $(TILE_VIEWS)
 tile-abstract: $(TILE_DIR)/$(TILE).lef
+tile-gds: $(TILE_DIR)/$(TILE).gds
 
-$(eval $(call content_key,$(TILE_DIR)/abstract.key,$(TILE_DIR)/7_detail_place.odb flow/tile/abstract.tcl flow/stage.tcl $(TILE_SETTINGS) $(TILE_SDC) tools/tools.mk,$(TILE) abstract))
+$(eval $(call content_key,$(TILE_DIR)/abstract.key,$(TILE_ROUTED) flow/tile/abstract.tcl flow/stage.tcl $(TILE_SETTINGS) $(TILE_SDC) tools/tools.mk,$(TILE) abstract))
 
-$(TILE_DIR)/$(TILE).lef: $(TILE_DIR)/abstract.key
-	@echo "$(TILE) views: flow/tile/abstract.tcl on $(TILE_DIR)/7_detail_place.odb"
-	@$(PNR_ENV) STAGE=abstract STAGE_INPUT=$(TILE_DIR)/7_detail_place.odb STAGE_OUTPUT= STAGE_SCRIPT=flow/tile/abstract.tcl \
-	ABSTRACT_LEF=$@ TIMING_VIEW=$(TILE_DIR)/$(TILE)_slow.lib PIN_PLAN=$(TILE_DIR)/$(TILE).pins.csv \
+$(TILE_DIR)/$(TILE).lef $(TILE_DIR)/$(TILE).v &: $(TILE_DIR)/abstract.key
+	@echo "$(TILE) abstract and netlist: flow/tile/abstract.tcl on $(TILE_ROUTED)"
+	@$(PNR_ENV) CLOCK_TREE_BUILT=1 STAGE=abstract STAGE_INPUT=$(TILE_ROUTED) STAGE_OUTPUT= \
+	STAGE_SCRIPT=flow/tile/abstract.tcl ABSTRACT_LEF=$(TILE_DIR)/$(TILE).lef NETLIST=$(TILE_DIR)/$(TILE).v \
+	PIN_PLAN=$(TILE_DIR)/$(TILE).pins.csv \
 	$(PNR) flow/stage.tcl > $(TILE_DIR)/logs/abstract.log 2>&1 || { tail -20 $(TILE_DIR)/logs/abstract.log; exit 1; }
+
+define tile_view
+$(eval $(call content_key,$(TILE_DIR)/view_$(1).key,$(TILE_ROUTED) flow/tile/timing_view.tcl flow/stage.tcl $(TILE_SETTINGS) $(TILE_SDC) tools/tools.mk,$(TILE) view $(1)))
+
+$(TILE_DIR)/$(TILE)_$(1).lib $(TILE_DIR)/$(TILE)_$(1).spef &: $(TILE_DIR)/view_$(1).key
+	@echo "$(TILE) $(1) view: flow/tile/timing_view.tcl on $(TILE_ROUTED)"
+	@$(PNR_ENV) PNR_LIBS="$(view_libs_$(1))" CLOCK_TREE_BUILT=1 TIMING_VIEW=$(1) STAGE=view_$(1) \
+	STAGE_INPUT=$(TILE_ROUTED) STAGE_OUTPUT= STAGE_SCRIPT=flow/tile/timing_view.tcl \
+	VIEW_LIB=$(TILE_DIR)/$(TILE)_$(1).lib VIEW_SPEF=$(TILE_DIR)/$(TILE)_$(1).spef \
+	$(PNR) flow/stage.tcl > $(TILE_DIR)/logs/view_$(1).log 2>&1 || { tail -20 $(TILE_DIR)/logs/view_$(1).log; exit 1; }
+	@cat $(TILE_DIR)/reports/view_$(1).summary | tr '\n' ' '; echo
+endef
+
+$(foreach corner,SS TT FF,$(eval $(call tile_view,$(corner))))
+
+# The routed DEF with the kit's cell layouts, streamed by KLayout
+$(eval $(call content_key,$(TILE_DIR)/gds.key,$(TILE_ROUTED) flow/gds.py tools/tools.mk,$(TILE) gds))
+
+$(TILE_DIR)/$(TILE).gds: $(TILE_DIR)/gds.key
+	@echo "$(TILE) layout: flow/gds.py on $(TILE_DIR)/10_detail_route.def"
+	@$(PYTHON_EXE) flow/gds.py --def $(TILE_DIR)/10_detail_route.def --tech $(KLAYOUT_TECH) \
+	$(foreach lef,$(TECH_LEF) $(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
+	--out $@ > $(TILE_DIR)/logs/gds.log 2>&1 || { tail -20 $(TILE_DIR)/logs/gds.log; exit 1; }
+	@tail -1 $(TILE_DIR)/logs/gds.log
 
 # CHECKS
 TILE_EQUIV := $(TILE_DIR)/equiv
@@ -163,6 +220,78 @@ PICTURE = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" QT_QPA_PLATFORM=offscree
 .PHONY: tile-picture
 tile-picture: $(TILE_DIR)/7_detail_place.odb
 	@mkdir -p doc/pictures
-	@PICTURE_DEF=$(TILE_DIR)/7_detail_place.def PICTURE_PNG=doc/pictures/pia_tile_placed.png PICTURE_RESOLUTION=0.08 \
+	@PICTURE_DEF=$(TILE_DIR)/7_detail_place.def PICTURE_PNG=doc/pictures/pia_tile_placed.png PICTURE_RESOLUTION=0.15 \
 	EXTRA_LEFS= $(call PICTURE,$(TILE_DIR)/)
 	@echo "doc/pictures/pia_tile_placed.png"
+
+.PHONY: tile-routed-picture
+tile-routed-picture: $(TILE_ROUTED)
+	@mkdir -p doc/pictures
+	@PICTURE_DEF=$(TILE_DIR)/10_detail_route.def PICTURE_PNG=doc/pictures/pia_tile_routed.png PICTURE_RESOLUTION=0.15 \
+	EXTRA_LEFS= $(call PICTURE,$(TILE_DIR)/)
+	@echo "doc/pictures/pia_tile_routed.png"
+
+# OWN CHECKS
+# What sign-off leaves to the project: timing across both levels, facing pins and channels, SLVT share, the tile's
+# utilization and scan shifting. Each check leaves build/checks/CHECK/result.json, and own-checks gathers them.
+# The tile's netlist and SPEF come from its own flow. The top's flow writes none, so the top's are those of its
+# sign-off run.
+CHECK_DIR := build/checks
+CHECK_TILE_BUILD ?= build/pia_tile
+CHECK_TOP_BUILD ?= build/pia_top
+CHECK_TOP_SIGNOFF ?= build/signoff/pia_top
+CHECK_TILE_NETLIST ?= $(CHECK_TILE_BUILD)/pia_tile.v
+CHECK_TILE_SPEF = $(CHECK_TILE_BUILD)/pia_tile_$(1).spef
+CHECK_TILE_DEF ?= $(CHECK_TILE_BUILD)/10_detail_route.def
+CHECK_TILE_LEF ?= $(CHECK_TILE_BUILD)/pia_tile.lef
+CHECK_TOP_NETLIST ?= $(CHECK_TOP_SIGNOFF)/layout/final.v
+CHECK_TOP_SPEF = $(CHECK_TOP_SIGNOFF)/parasitics/$(1).spef
+CHECK_TOP_DEF ?= $(CHECK_TOP_SIGNOFF)/layout/final.def
+CHECK_SS_LIBS := $(foreach vt,LVT RVT SLVT,$(call kit_libs,$(vt),SS))
+CHECK_FF_LIBS := $(foreach vt,LVT RVT SLVT,$(call kit_libs,$(vt),FF))
+CHECK_CELL_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v empty.v)
+
+# Until the final views exist, pin-offsets and scan-shift read the placed or stitched stage, which serves them as
+# well. flat-timing and vt-share then measure the placed stage for their figures, and fail.
+final_or = $(firstword $(wildcard $(1)) $(2))
+OWN_CHECKS := flat-timing pin-offsets vt-share utilization scan-shift
+
+.PHONY: own-checks $(OWN_CHECKS)
+flat-timing:
+	@python3 scripts/flat_timing.py --session "$(TIMING_SESSION)" --script flow/flat_timing.tcl \
+	  --estimate-script flow/estimate_parasitics.tcl --sdc constraints/pia_top.sdc --platform-rc $(PLATFORM_RC) \
+	  --setup-libs "$(CHECK_SS_LIBS)" --hold-libs "$(CHECK_FF_LIBS)" \
+	  --tile-netlist $(CHECK_TILE_NETLIST) --tile-placed $(CHECK_TILE_BUILD)/7_detail_place \
+	  --tile-spef-setup $(call CHECK_TILE_SPEF,SS) --tile-spef-hold $(call CHECK_TILE_SPEF,FF) \
+	  --top-netlist $(CHECK_TOP_NETLIST) --top-placed $(CHECK_TOP_BUILD)/7_detail_place \
+	  --top-spef-setup $(call CHECK_TOP_SPEF,SS) --top-spef-hold $(call CHECK_TOP_SPEF,FF) \
+	  --out $(CHECK_DIR)/flat_timing
+
+pin-offsets:
+	@python3 scripts/pin_offsets.py --def $(call final_or,$(CHECK_TOP_DEF),$(CHECK_TOP_BUILD)/7_detail_place.def) \
+	  --lef $(CHECK_TILE_LEF) --out $(CHECK_DIR)/pin_offsets
+
+vt-share:
+	@python3 scripts/vt_share.py --tile-def $(CHECK_TILE_DEF) --top-def $(CHECK_TOP_DEF) \
+	  --tile-placed $(CHECK_TILE_BUILD)/7_detail_place.def --top-placed $(CHECK_TOP_BUILD)/7_detail_place.def \
+	  --lef $(CELL_LEFS) --tile-lef $(CHECK_TILE_LEF) --out $(CHECK_DIR)/vt_share
+
+utilization:
+	@python3 scripts/utilization.py --netlist $(CHECK_TILE_BUILD)/synth/pia_tile.v \
+	  --floorplan $(CHECK_TILE_BUILD)/1_floorplan.def --swapped $(CHECK_TILE_BUILD)/4_scan_swap.v \
+	  --layout $(call final_or,$(CHECK_TILE_DEF),$(CHECK_TILE_BUILD)/7_detail_place.def) \
+	  --lef $(CELL_LEFS) --out $(CHECK_DIR)/utilization
+
+scan-shift:
+	@python3 scripts/scan_shift.py --simulator "$(SCAN_SIM)" --models $(CHECK_CELL_MODELS) \
+	  --tile-netlist $(call final_or,$(CHECK_TILE_NETLIST),$(CHECK_TILE_BUILD)/6_scan_stitch.v) \
+	  --top-netlist $(call final_or,$(CHECK_TOP_NETLIST),$(CHECK_TOP_BUILD)/6_scan_stitch.v) \
+	  --out $(CHECK_DIR)/scan_shift
+
+# Every check runs, whatever the ones before it found. The records go first, so that none is left from an earlier run.
+own-checks:
+	@rm -f $(foreach check,$(subst -,_,$(OWN_CHECKS)),$(CHECK_DIR)/$(check)/result.json)
+	@$(MAKE) --no-print-directory -k $(OWN_CHECKS) || true
+	@python3 scripts/own_checks.py --results $(CHECK_DIR) --summary $(CHECK_DIR)/summary.md

@@ -3,7 +3,8 @@ design = "designs/pia_tile.json"
 
 [files]
 synth = "build/pia_tile/synth/pia_tile.v"
-def = "build/pia_tile/7_detail_place.def"
+def = "build/pia_tile/10_detail_route.def"
+gds = "build/pia_tile/pia_tile.gds"
 
 [[mode]]
 name = "func"
@@ -63,3 +64,8 @@ reason = "scan flops are swapped in and stitched by location after placement"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan chain ends in a lockup latch toward the next tile"
+
+[[allow]]
+what = "unread_input"
+names = ["west_force_data[96]", "west_force_data[97]", "west_force_data[98]", "west_force_data[99]", "west_force_data[100]", "west_force_data[101]", "west_force_data[102]", "west_force_data[103]", "west_force_data[104]", "west_force_data[105]", "west_force_data[106]", "west_force_data[107]", "west_force_data[108]", "west_force_data[109]", "west_force_data[110]", "west_force_data[111]", "west_force_data[112]"]
+reason = "the tag and batch-end bits of the force lane from the west are only compared with the tile's own result list by an assertion, so synthesis keeps no register for them"

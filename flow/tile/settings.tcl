@@ -39,3 +39,17 @@ set scan_chains {0 1 2 3}
 set scan_clock clk
 set lockup_master DLLx1_ASAP7_75t_R
 set port_buffer BUFx2_ASAP7_75t_R
+
+# CLOCK TREE
+set clock_gate_cells ICGx*       ;# sized once the tree is built
+set clock_wire_layer M5         ;# 19 ohm/um against the platform's 51 for clock estimates
+set clock_max_skew 20           ;# ps
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set setup_margin 20             ;# ps at SS, over the router's own estimates
+set hold_margin 5               ;# ps at FF
+set input_hold_margin 10        ;# ps more on input paths, for the skew between neighbour tiles
+
+# ROUTING
+set route_layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# each flavour fills rows of its own implant
