@@ -14,9 +14,10 @@ flow_source $::env(PLATFORM_RC)
 # The tiles stay instances, timed by their own views where these exist.
 read_rtl -top pia_top -blackbox pia_tile -ignore_assertions {*}$::env(TOP_RTL_FILES)
 
-# The strips stay modules, so that every cell carries its strip's name into
-# the flat netlist and the layout can keep each strip in its own place.
-set_keep_hierarchy pia_west_strip pia_east_strip pia_south_strip
+# The strips and their main blocks stay modules, so that every cell carries
+# its block's name into the flat netlist and the layout can keep each block
+# in its own place.
+set_keep_hierarchy pia_west_strip pia_east_strip pia_south_strip pia_row_launcher pia_egress_stage pia_fifo* pia_unload_sequencer
 
 # Registers keep their names and values, so the scan swap and the sign-off's RTL check find each one
 set_register_policy keep

@@ -1,10 +1,46 @@
 # Hooks that the stage driver calls by name for the top, for what only this router has
 
+# The long wires to tile pins, the scan enable's and the zeros along the north edge, keep to the upper layers,
+# whose lower resistance holds their slew at the pins; the placement estimates and the routers both follow it.
+proc keep_tile_branches_high {} {
+  set nets [concat [get_nets -quiet scan_enable_u_tile_*] [get_nets -quiet north_zero_c*_*]]
+  if {[llength $nets]} {
+    set_net_routing -layers $::tile_branch_layers $nets
+  }
+}
+
 # The repair after placement searches longer, as in the tile flow.
 proc before_top_detail_place {} {
+  keep_tile_branches_high
   set_effort high
 }
 
 proc after_top_detail_place {} {
   report_failing_paths -format tsv -slack_max 0 -file $::reports/top_detail_place.failing.tsv
+}
+
+proc before_top_route_trial {} {
+  keep_tile_branches_high
+}
+
+proc before_top_cts {} {
+  keep_tile_branches_high
+  set_effort high
+}
+
+proc after_top_cts {} {
+  report_failing_paths -format tsv -slack_max 0 -file $::reports/top_cts.failing.tsv
+}
+
+proc before_top_global_route {} {
+  keep_tile_branches_high
+  set_effort high
+}
+
+proc after_top_global_route {} {
+  report_failing_paths -format tsv -slack_max 0 -file $::reports/top_global_route.failing.tsv
+}
+
+proc before_top_detail_route {} {
+  keep_tile_branches_high
 }
