@@ -1,8 +1,8 @@
 // East strip with the force FIFOs, egress merge and batch end.
 module pia_east_strip (
   input  logic clk,
-  input  logic rst_n,
-  input  logic stretched_rst_n,
+  input  logic egress_rst_n,                     // rst_n behind three relays
+  input  logic chained_rst_n,                    // stretched reset behind four relays
   input  logic scan_en,
 
   input  logic [pia_pkg::ROWS-1:0] force_valid,
@@ -23,25 +23,22 @@ module pia_east_strip (
 
   import pia_pkg::*;
 
-  // RESET CHAIN
-  logic [4:0] reset_chain;
+  // RESET
   logic strip_rst_n;
 
   always_ff @(posedge clk) begin
-    reset_chain <= {reset_chain[3:0], stretched_rst_n};
+    strip_rst_n <= chained_rst_n;
   end
 
-  assign strip_rst_n = reset_chain[4];
-
   // FLUSH
-  // The chained reset arrives several cycles after rst_n falls. Until it
-  // has, the merge is held so that no record from before the reset reaches
-  // the cleared egress register.
+  // The chained reset arrives several cycles after the egress reset. Until
+  // it has, the merge is held so that no record from before the reset
+  // reaches the cleared egress register.
   logic flush;
   logic running;
 
   always_ff @(posedge clk) begin
-    flush <= !rst_n || (flush && strip_rst_n);
+    flush <= !egress_rst_n || (flush && strip_rst_n);
   end
 
   assign running = !flush && strip_rst_n;
@@ -216,7 +213,7 @@ module pia_east_strip (
   // EGRESS STAGE
   pia_egress_stage u_egress (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(egress_rst_n),
     .scan_en(scan_en),
     .offer_valid(offer_valid),
     .offer_data(offer_data),

@@ -7,9 +7,10 @@ module pia_reset_stretch (
 );
 
   // The tiles re-register the stretched reset once each along a row and the
-  // east and south strips take it through five registers of their own, so
-  // the strips are the last to leave reset. Released waits for them, and
-  // falls at the first edge that samples rst_n low, ahead of the stretch.
+  // east and south strips take it through five registers each, four of them
+  // shared along the south strip, so the strips are the last to leave reset.
+  // Released waits for them, and falls at the first edge that samples rst_n
+  // low, ahead of the stretch.
   localparam int STRETCH_CYCLES = 8;
   localparam int STRIP_DELAY = 5;
   localparam logic [3:0] STRETCH_END = 4'(STRETCH_CYCLES - 1);

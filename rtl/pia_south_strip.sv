@@ -1,8 +1,14 @@
 // South strip with the unload sequencer, column capture and unload FIFO.
 module pia_south_strip (
   input  logic clk,
-  input  logic rst_n,
+  input  logic rst_n,                            // stretched reset from the west strip
   input  logic scan_en,
+
+  output logic east_rst_n,                       // stretched reset, four relays on
+  input  logic egress_rst_n_west,
+  output logic egress_rst_n_east,
+  input  logic batch_done_east,
+  output logic batch_done_west,
 
   input  logic unload_start,
   output logic [pia_pkg::COLS-1:0][pia_pkg::COMMAND_BITS-1:0] column_command,
@@ -20,18 +26,52 @@ module pia_south_strip (
   localparam int ENTRY_BITS = 2 + SLOT_BITS + COLS + COLS * WORD_BITS;
   localparam int ENTRIES = 4;
 
-  // RESET CHAIN
-  logic [4:0] reset_chain;
+  // Row 3 receives the command with count 4 and each row above it one less,
+  // so the addressed tile drives the bus at the same time whatever its row.
+  localparam logic [2:0] ISSUE_COUNT = 3'd4;
+
+  // RESET RELAYS
+  // The stretched reset runs east along the strip through four relays,
+  // which the east strip and this strip each finish with a register of
+  // their own, five in all. The reset stretch counts on that depth.
+  logic [3:0] reset_relay;
   logic strip_rst_n;
 
   always_ff @(posedge clk) begin
-    reset_chain <= {reset_chain[3:0], rst_n};
+    reset_relay <= {reset_relay[2:0], rst_n};
   end
 
-  assign strip_rst_n = reset_chain[4];
+  assign east_rst_n = reset_relay[3];
+
+  always_ff @(posedge clk) begin
+    strip_rst_n <= reset_relay[3];
+  end
+
+  // EGRESS RESET RELAYS
+  logic egress_reset_middle;
+
+  always_ff @(posedge clk) begin
+    egress_reset_middle <= egress_rst_n_west;
+    egress_rst_n_east <= egress_reset_middle;
+  end
+
+  // BATCH DONE RELAYS
+  logic batch_done_middle;
+
+  always_ff @(posedge clk) begin
+    if (!strip_rst_n) begin
+      batch_done_middle <= 1'b0;
+      batch_done_west <= 1'b0;
+    end else begin
+      batch_done_middle <= batch_done_east;
+      batch_done_west <= batch_done_middle;
+    end
+  end
 
   // SEQUENCER
-  logic [COMMAND_BITS-1:0] command;
+  logic issue;
+  logic [1:0] issue_row;
+  logic [SLOT_BITS-1:0] issue_slot;
   logic capture_valid;
   logic [1:0] capture_row;
   logic [SLOT_BITS-1:0] capture_slot;
@@ -45,29 +85,51 @@ module pia_south_strip (
     .rst_n(strip_rst_n),
     .start(unload_start),
     .entries_held(entries_held),
-    .command(command),
+    .issue(issue),
+    .issue_row(issue_row),
+    .issue_slot(issue_slot),
     .capture_valid(capture_valid),
     .capture_row(capture_row),
     .capture_slot(capture_slot),
     .finished(finished)
   );
 
-  for (genvar c = 0; c < COLS; c++) begin : g_command
-    assign column_command[c] = command;
-  end
-
-  // COLUMN CAPTURE
-  logic [COLS-1:0][FORCE_BITS-1:0] captured;
+  // COLUMN FEET
+  // Each column has its own command register and capture register at its
+  // foot, so the tiles' pins see short nets and every run along the strip
+  // goes from register to register. The command registers load together.
   logic [COLS-1:0] captured_valid;
   logic [COLS-1:0][WORD_BITS-1:0] captured_words;
 
-  always_ff @(posedge clk) begin
-    captured <= column_data;
-  end
+  for (genvar c = 0; c < COLS; c++) begin : g_column
+    logic command_valid;
+    logic [1:0] command_row;
+    logic [SLOT_BITS-1:0] command_slot;
+    logic [FORCE_BITS-1:0] captured;
 
-  for (genvar c = 0; c < COLS; c++) begin : g_capture
-    assign captured_valid[c] = captured[c][FLAG_BIT];
-    assign captured_words[c] = captured[c][WORD_BITS-1:0];
+    always_ff @(posedge clk) begin
+      if (!strip_rst_n) begin
+        command_valid <= 1'b0;
+      end else begin
+        command_valid <= issue;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (issue) begin
+        command_row <= issue_row;
+        command_slot <= issue_slot;
+      end
+    end
+
+    assign column_command[c] = {command_valid, command_row, command_slot, ISSUE_COUNT};
+
+    always_ff @(posedge clk) begin
+      captured <= column_data[c];
+    end
+
+    assign captured_valid[c] = captured[FLAG_BIT];
+    assign captured_words[c] = captured[WORD_BITS-1:0];
   end
 
   // UNLOAD FIFO
@@ -183,9 +245,35 @@ module pia_south_strip (
   assign unload_data[0] = {KIND_RESIDENT_FORCE, out_row, out_first_column, out_slot, 5'd0, out_first_word};
   assign unload_data[1] = {KIND_RESIDENT_FORCE, out_row, out_second_column, out_slot, 5'd0, out_second_word};
 
-  assign unload_done = finished && !head_valid && !unload_valid[0];
+  // UNLOAD DONE
+  // Done comes from a register, cleared by the start pulse, so a done left
+  // over from the last batch is never seen.
+  always_ff @(posedge clk) begin
+    if (!strip_rst_n) begin
+      unload_done <= 1'b0;
+    end else begin
+      unload_done <= !unload_start && finished && !head_valid && !unload_valid[0];
+    end
+  end
 
   // CHECKS
-  take_when_valid: assert property (@(posedge clk) disable iff (strip_rst_n !== 1'b1) unload_take |-> unload_valid[0]);
+  // The checks wait until this block has been held in reset for eight
+  // cycles, as the stretched reset does. Power-up values that pass down the
+  // reset pipeline are shorter than that.
+`ifndef SYNTHESIS
+  /* verilator lint_off PROCASSINIT */
+  bit reset_seen = 1'b0;
+  int reset_cycles = 0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk) begin
+    reset_cycles <= (strip_rst_n !== 1'b1) ? reset_cycles + 1 : 0;
+    if (reset_cycles >= 7) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  take_when_valid: assert property (@(posedge clk) disable iff (strip_rst_n !== 1'b1 || !reset_seen) unload_take |-> unload_valid[0]);
+`endif
 
 endmodule

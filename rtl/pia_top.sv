@@ -39,7 +39,8 @@ module pia_top (
 
   // WEST STRIP
   logic stretched_rst_n;
-  logic batch_done;
+  logic egress_rst_n_west;
+  logic batch_done_west;
   logic [ROWS-1:0] west_atom_valid;
   logic [ROWS-1:0][RECORD_BITS-1:0] west_atom_data;
   logic [ROWS-1:0] west_atom_credit;
@@ -52,7 +53,8 @@ module pia_top (
     .ingress_data(ingress_data),
     .ingress_ready(ingress_ready),
     .stretched_rst_n(stretched_rst_n),
-    .batch_done(batch_done),
+    .egress_rst_n(egress_rst_n_west),
+    .batch_done(batch_done_west),
     .atom_valid(west_atom_valid),
     .atom_data(west_atom_data),
     .atom_credit(west_atom_credit)
@@ -69,6 +71,10 @@ module pia_top (
   end
 
   // EAST STRIP
+  // Its resets and batch done travel through relays in the south strip.
+  logic east_rst_n;
+  logic egress_rst_n_east;
+  logic batch_done_east;
   logic unload_start;
   logic [1:0] unload_valid;
   logic [1:0][RECORD_BITS-1:0] unload_data;
@@ -88,8 +94,8 @@ module pia_top (
 
   pia_east_strip u_east (
     .clk(clk),
-    .rst_n(rst_n),
-    .stretched_rst_n(stretched_rst_n),
+    .egress_rst_n(egress_rst_n_east),
+    .chained_rst_n(east_rst_n),
     .scan_en(scan_en),
     .force_valid(east_force_valid),
     .force_data(east_force_data),
@@ -99,7 +105,7 @@ module pia_top (
     .unload_data(unload_data),
     .unload_take(unload_take),
     .unload_done(unload_done),
-    .batch_done(batch_done),
+    .batch_done(batch_done_east),
     .egress_valid(egress_valid),
     .egress_data(egress_data),
     .egress_ready(egress_ready)
@@ -119,6 +125,11 @@ module pia_top (
     .clk(clk),
     .rst_n(stretched_rst_n),
     .scan_en(scan_en),
+    .east_rst_n(east_rst_n),
+    .egress_rst_n_west(egress_rst_n_west),
+    .egress_rst_n_east(egress_rst_n_east),
+    .batch_done_east(batch_done_east),
+    .batch_done_west(batch_done_west),
     .unload_start(unload_start),
     .column_command(south_command),
     .column_data(south_data),

@@ -6,7 +6,9 @@ module pia_unload_sequencer #(
   input  logic rst_n,
   input  logic start,
   input  logic [$clog2(ENTRIES+1)-1:0] entries_held,
-  output logic [pia_pkg::COMMAND_BITS-1:0] command,
+  output logic issue,                            // the column command registers load at this edge
+  output logic [1:0] issue_row,
+  output logic [pia_pkg::SLOT_BITS-1:0] issue_slot,
   output logic capture_valid,                    // the capture registers hold this command's words
   output logic [1:0] capture_row,
   output logic [pia_pkg::SLOT_BITS-1:0] capture_slot,
@@ -15,9 +17,6 @@ module pia_unload_sequencer #(
 
   import pia_pkg::*;
 
-  // Row 3 receives the command with count 4 and each row above it one less,
-  // so the addressed tile drives the bus at the same time whatever its row.
-  localparam logic [2:0] ISSUE_COUNT = 3'd4;
   localparam int CAPTURE_DELAY = 6;
 
   logic active;
@@ -26,7 +25,6 @@ module pia_unload_sequencer #(
   logic [SLOT_BITS-1:0] slot;
   logic last;
   logic room;
-  logic issue;
   logic [2:0] in_flight;
 
   logic command_valid;
@@ -42,6 +40,8 @@ module pia_unload_sequencer #(
   assign last = (row == 2'(ROWS - 1)) && (slot == SLOT_BITS'(NUM_RESIDENTS - 1));
   assign room = (4'(entries_held) + 4'(in_flight)) < 4'(ENTRIES);
   assign issue = active && !command_valid && room;
+  assign issue_row = row;
+  assign issue_slot = slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -77,6 +77,7 @@ module pia_unload_sequencer #(
   end
 
   // COMMAND REGISTER
+  // The south strip keeps a copy of this register at every column's foot.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_valid <= 1'b0;
@@ -91,8 +92,6 @@ module pia_unload_sequencer #(
       command_slot <= slot;
     end
   end
-
-  assign command = {command_valid, command_row, command_slot, ISSUE_COUNT};
 
   // CAPTURE TRACKING
   always_ff @(posedge clk) begin
@@ -115,6 +114,23 @@ module pia_unload_sequencer #(
   assign finished = issued_all && (in_flight == 3'd0);
 
   // CHECKS
-  start_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start |-> !active && (in_flight == 3'd0));
+  // The checks wait until this block has been held in reset for eight
+  // cycles, as the stretched reset does. Power-up values that pass down the
+  // reset pipeline are shorter than that.
+`ifndef SYNTHESIS
+  /* verilator lint_off PROCASSINIT */
+  bit reset_seen = 1'b0;
+  int reset_cycles = 0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk) begin
+    reset_cycles <= (rst_n !== 1'b1) ? reset_cycles + 1 : 0;
+    if (reset_cycles >= 7) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  start_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) start |-> !active && (in_flight == 3'd0));
+`endif
 
 endmodule
