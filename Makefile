@@ -208,9 +208,23 @@ tile-clean:
 -include flow/top/top.mk
 
 # CONTINUOUS INTEGRATION
-.PHONY: ci
+# CI stops the tile at global placement, so its run of the top takes an abstract of the stitched tile, whose outline
+# and pins are fixed from the floorplan on. Without a timing view the paths into the tiles go untimed there.
+CI_TILE_DIR := $(TILE_DIR)/ci
+CI_TOP_DIR := build/pia_top_ci
+
+.PHONY: ci ci-top-flow
 ci:
 	@bash scripts/ci.sh
+
+$(CI_TILE_DIR)/$(TILE).lef: $(TILE_DIR)/6_scan_stitch.odb flow/tile/abstract.tcl
+	@mkdir -p $(CI_TILE_DIR) $(TILE_DIR)/logs
+	@$(PNR_ENV) STAGE=abstract STAGE_INPUT=$< STAGE_OUTPUT= STAGE_SCRIPT=flow/tile/abstract.tcl \
+	ABSTRACT_LEF=$@ NETLIST=$(CI_TILE_DIR)/$(TILE).v PIN_PLAN=$(CI_TILE_DIR)/$(TILE).pins.csv \
+	$(PNR) flow/stage.tcl > $(TILE_DIR)/logs/ci_abstract.log 2>&1 || { tail -20 $(TILE_DIR)/logs/ci_abstract.log; exit 1; }
+
+ci-top-flow: $(CI_TILE_DIR)/$(TILE).lef
+	@$(MAKE) --no-print-directory ci-top TOP_DIR=$(CI_TOP_DIR) TILE_LEF=$(CI_TILE_DIR)/$(TILE).lef TILE_LIB=
 
 # PICTURES
 # Committed pictures of the layouts, drawn from a stage's DEF by flow/picture.tcl
@@ -295,3 +309,16 @@ own-checks:
 	@rm -f $(foreach check,$(subst -,_,$(OWN_CHECKS)),$(CHECK_DIR)/$(check)/result.json)
 	@$(MAKE) --no-print-directory -k $(OWN_CHECKS) || true
 	@python3 scripts/own_checks.py --results $(CHECK_DIR) --summary $(CHECK_DIR)/summary.md
+
+# SIGN-OFF
+# Both levels from the checkout to GDS, the sign-off command on each, then the project's own checks. Every step runs
+# even when one before it fails, and the target fails if any did.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory tile-views || status=1; \
+	signoff run signoff/pia_tile.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory top-gds || status=1; \
+	signoff run signoff/pia_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

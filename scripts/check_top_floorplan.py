@@ -11,7 +11,6 @@ ROWS = 4
 COLUMNS = 4
 TILE = "pia_tile"
 STRIPS = {"west": "u_west", "east": "u_east", "south": "u_south"}
-CROSSING = ".reset_chain"  # stages that carry the reset along the south strip
 REGISTER = re.compile(r"(SDF|DFF|DHL|DLL|ICG)")
 INGRESS = ("ingress_",)
 EGRESS = ("egress_",)
@@ -154,18 +153,20 @@ def check(args):
         master = macros.get(c["master"], {"size": (0.0, 0.0), "class": ""})
         cx = c["x"] + master["size"][0] / 2
         cy = c["y"] + master["size"][1] / 2
-        tap = "WELLTAP" in master["class"] or "ENDCAP" in master["class"]
+        # Taps, endcaps and the fill of a routed row hold no logic.
+        physical = any(kind in master["class"] for kind in ("WELLTAP", "ENDCAP", "SPACER"))
         clock_buffer = name in clock_members and re.match(r"(BUF|CKINV|INV)", c["master"])
         if array_x0 <= cx < array_x1 and array_y0 <= cy < array_y1:
-            if not (tap or clock_buffer):
+            if not (physical or clock_buffer):
                 faults.append(f"channels: {name} ({c['master']}) stands in the array at ({cx:.2f}, {cy:.2f})")
             continue
         if cy >= array_y1 and array_x0 <= cx < array_x1:
             faults.append(f"strips: {name} stands north of the array at ({cx:.2f}, {cy:.2f})")
-        # The south strip runs east under the array to the merge in the east strip.
+        # The south strip runs east under the array to the merge in the east strip, and its relays stand in
+        # both corners.
         regions = {"west": cx < array_x0, "east": cx >= array_x1, "south": cy < array_y0 or cx >= array_x1}
         # Registers and clock gates mark out the strips; repairs may move logic across their borders.
-        if not REGISTER.match(c["master"]) or (CROSSING in name and regions["south"]):
+        if not REGISTER.match(c["master"]):
             continue
         for strip, prefix in STRIPS.items():
             if name.startswith(prefix + ".") and not regions[strip]:

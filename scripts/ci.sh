@@ -46,8 +46,8 @@ step tile-flow make ci-tile
 step tile-early signoff_run ci_tile_early signoff/pia_tile.toml --early build/pia_tile/6_scan_stitch.def
 
 # TOP FLOW
-step top-flow make ci-top
-step top-early signoff_run ci_top_early signoff/pia_top.toml --early build/pia_top/ci.def
+step top-flow make ci-top-flow
+step top-early signoff_run ci_top_early signoff/pia_top.toml --early build/pia_top_ci/ci.def
 
 if ((failed)); then
   echo "failed steps: ${failures[*]}"

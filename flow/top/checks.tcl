@@ -97,6 +97,48 @@ if {[llength $tiles] != $array_rows * $array_columns} {
   lappend faults "macros: [llength $tiles] tiles placed"
 }
 
+# STRIP CHAINS
+# Each link of a strip chain runs between neighbours in one strip, so none may be as long as a tile is wide,
+# and each chain ends in a lockup latch.
+set longest_link 0.0
+foreach inst [$block getInsts] {
+  set scan_input [$inst findITerm SI]
+  if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL"} {
+    continue
+  }
+  set to [$scan_input getBBox]
+  foreach iterm [[$scan_input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set from [$iterm getBBox]
+      set length [expr {(abs([$from xMin] - [$to xMin]) + abs([$from yMin] - [$to yMin])) / double($dbu)}]
+      set longest_link [expr {max($longest_link, $length)}]
+      if {$length > $scan_link_max} {
+        lappend faults "scan: [$inst getName]/SI is [format %.1f $length] um from [[$iterm getInst] getName]"
+      }
+    }
+  }
+}
+foreach chain $scan_chains {
+  set driver ""
+  foreach iterm [[[$block findBTerm $scan_out\[$chain\]] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    set net [[$driver findITerm A] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] getName] ne $lockup_master} {
+    lappend faults "scan: chain $chain does not end in a lockup latch"
+  }
+}
+
 # SUPPLIES
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -115,6 +157,7 @@ foreach net {VDD VSS} {
 set record [open $reports/checks.txt w]
 puts $record "tile_timing_views $tile_views"
 puts $record "unjudged_endpoints $unjudged"
+puts $record "longest_scan_link_um [format %.1f $longest_link]"
 puts $record "faults [llength $faults]"
 foreach fault $faults {
   puts $record $fault

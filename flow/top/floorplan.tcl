@@ -63,20 +63,20 @@ dict for {strip area} $strip_area {
 proc to_grid {length} {
   expr {ceil($length / $::grid - 1e-9) * $::grid}
 }
-set south_height [expr {max($strip_min, [dict get $strip_area south] / ($strip_utilization * $array_width))}]
+set south_height [expr {max([dict get $strip_min south], [dict get $strip_area south] / ($strip_utilization * $array_width))}]
 set array_y [to_grid [expr {$core_margin + $south_height}]]
 set core_height [expr {$array_y - $core_margin + $array_height}]
-set west_width [expr {max($strip_min, [dict get $strip_area west] / ($strip_utilization * $core_height))}]
+set west_width [expr {max([dict get $strip_min west], [dict get $strip_area west] / ($strip_utilization * $core_height))}]
 set array_x [to_grid [expr {$core_margin + $west_width}]]
 set east_x [expr {$array_x + $array_width}]
-set east_width [expr {max($strip_min, [dict get $strip_area east] / ($strip_utilization * $core_height))}]
+set east_width [expr {max([dict get $strip_min east], [dict get $strip_area east] / ($strip_utilization * $core_height))}]
 set die_width [expr {ceil(($east_x + $east_width + $core_margin) / $side_grid - 1e-9) * $side_grid}]
-set die_height [expr {$array_y + $array_height + $core_margin}]
+set die_height [expr {$array_y + $array_height + $north_margin}]
 
 # ROWS AND TRACKS
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $north_margin}]]
 source $::env(PLATFORM_TRACKS)
 
 # TILES

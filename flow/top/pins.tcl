@@ -27,12 +27,24 @@ foreach port [concat [get_ports $scan_in*] [get_ports $scan_out*]] {
   }
 }
 
-# INGRESS, EGRESS AND STRIP CHAINS
-set strip_scan_in [lmap chain $scan_chains { get_ports $scan_in\[$chain\] }]
-set strip_scan_out [lmap chain $scan_chains { get_ports $scan_out\[$chain\] }]
-set_io_pin_constraint -pin_names [concat [get_ports {ingress_valid* ingress_data* ingress_ready}] $strip_scan_in] \
-  -region left:*
-set_io_pin_constraint -pin_names [concat [get_ports {egress_valid* egress_data* egress_ready}] $strip_scan_out] \
-  -region right:*
+# INGRESS AND EGRESS
+# Both buses face the middle bands of their strips, level with the channels under the rows that the settings name.
+proc band_range {row} {
+  set above [[$::block findInst u_tile_r${row}_c0] getBBox]
+  set below [[$::block findInst u_tile_r[expr {$row + 1}]_c0] getBBox]
+  set middle [expr {([$above yMin] + [$below yMax]) / 2.0 / $::dbu}]
+  format %.3f-%.3f [expr {$middle - $::bus_pin_reach}] [expr {$middle + $::bus_pin_reach}]
+}
+set_io_pin_constraint -pin_names [get_ports {ingress_valid* ingress_data* ingress_ready}] \
+  -region left:[band_range [dict get $middle_channels west]]
+set_io_pin_constraint -pin_names [get_ports {egress_valid* egress_data* egress_ready}] \
+  -region right:[band_range [dict get $middle_channels east]]
+
+# STRIP CHAINS
+# The strip chains run from the north end of the west strip round to the north end of the east strip.
+set die_top [expr {[$die yMax] / double($dbu)}]
+set chain_range [format %.3f-%.3f [expr {$die_top - 2 * $strip_chain_pin_offset}] [expr {$die_top - $strip_chain_pin_offset}]]
+set_io_pin_constraint -pin_names [lmap chain $scan_chains { get_ports $scan_in\[$chain\] }] -region left:$chain_range
+set_io_pin_constraint -pin_names [lmap chain $scan_chains { get_ports $scan_out\[$chain\] }] -region right:$chain_range
 place_pins -hor_layers $pin_layer -ver_layers M5 -min_distance $pin_spacing_tracks -min_distance_in_tracks \
   -corner_avoidance $core_margin

@@ -10,6 +10,7 @@ set side_grid 2.16              ;# eight rows and forty sites
 set channel_min 2.16
 set channel_max 10.0
 set core_margin 2.16
+set north_margin 4.32           ;# no rows, only the wires of the row-0 tiles' zeros along the north edge
 set array_rows 4
 set array_columns 4
 set tile_master pia_tile
@@ -20,15 +21,16 @@ set row_halo {0.216 0.27}       ;# keeps the rails off the tiles' edges
 # STRIPS
 # Cells are counted to a strip by the instance name of its block.
 set strip_blocks {west u_west east u_east south u_south}
-set crossing_cells {*.reset_chain*}  ;# stages that carry the reset across the die, placed along the south strip
 set strip_utilization 0.55      ;# cell area after the scan swap over the strip's area
-set strip_min 4.32
+set strip_min {west 4.32 east 15.12 south 15.12}  ;# room for the relays, repeaters and scan enable tree
 
 # PINS
 set pin_layer M4
 set pin_spacing_tracks 2
 set middle_pins {clk rst_n scan_en}
 set middle_pin_pitch 1.92
+set bus_pin_reach 60.0          ;# ingress and egress pins lie within this of the strips' middle bands
+set strip_chain_pin_offset 4.32 ;# strip chain ports from the north corners
 
 # POWER
 set rail_width 0.018
@@ -59,6 +61,46 @@ set place_density 0.60
 set slvt_cells *_ASAP7_75t_SL   ;# barred until the repair after placement
 set slvt_share_max 0.35
 
+# BLOCK PLACES
+# Each strip is cut into boxes along its length, one for each block, in the order of the data flow. The west and
+# east strips have a band for each row and a middle band for the ingress or the egress, level with the channel
+# under the named row. The egress band sits a row lower than the ingress band, since the unload comes from the
+# south and about as many wires then reach it from either side. The south strip has a box at each column's foot
+# and the unload FIFO at its east end. Relays stand in the corners, so every hop between them runs straight along
+# one strip.
+set middle_channels {west 1 east 2}
+set band_utilization 0.45       ;# of the middle bands and the unload FIFO's box
+set foot_margin 2.16            ;# beyond the column pins
+set relay_box 4.32              ;# side of a lone relay's box
+set corner_cells {
+  southwest {u_south.egress_reset_middle* u_south.batch_done_west* u_south.reset_relay?0?*}
+  southeast {u_south.egress_rst_n_east* u_south.batch_done_middle* u_south.reset_relay?3?*}
+}
+set relay_cells {1 {u_south.reset_relay?1?*} 2 {u_south.reset_relay?2?*}}  ;# under the west part of column N
+
+# SCAN ENABLE TREE
+# A trunk runs along the strips, round the array and never across it. Every block's flops hang on a leaf of their
+# own, and each tile pin has a driver at the mouth of a channel, since the channels take no buffers.
+set trunk_cell BUFx12f_ASAP7_75t_R
+set leaf_cell BUFx8_ASAP7_75t_R
+set tile_branch_cell BUFx16f_ASAP7_75t_R
+set trunk_step 100.0            ;# longest trunk hop
+set tile_branch_layers M6-M7    ;# 12 ohm/um against 32 for the estimate of any layer, for wires of up to 240 um
+set north_tie_cell TIELOx1_ASAP7_75t_R
+set north_driver_cell BUFx12f_ASAP7_75t_R
+set north_pins_per_driver {0 8 1 4 2 8 3 8}  ;# by column; 8 fF a pin, so that runs of up to 190 um keep their slew
+
+# CLOCK TREE
+set clock_wire_layer M5         ;# 19 ohm/um against the platform's 51 for clock estimates
+set clock_max_skew 30           ;# ps, the sign-off's bound between registers on port paths
+set tile_clock_cell BUFx12f_ASAP7_75t_R
+set tile_clock_leaf_cell BUFx4f_ASAP7_75t_R
+set hold_margin 5               ;# ps at FF
+
+# ROUTING
+set route_layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# each flavour fills rows of its own implant
+
 # SCAN
 set scan_enable scan_en
 set scan_in scan_in
@@ -66,4 +108,5 @@ set scan_out scan_out
 set scan_chains {16 17 18 19}
 set scan_clock clk
 set lockup_master DLLx1_ASAP7_75t_R
+set scan_link_max 80.0          ;# um, under the tile side that a link across the array must span
 set port_buffer BUFx2_ASAP7_75t_R

@@ -34,15 +34,19 @@ $(TOP_DIR)/synth/pia_top.v: $(TOP_DIR)/synth.key
 # LAYOUT STAGES
 # As for the tile, each stage runs from the checkpoint before it and leaves its
 # own, and runs again only when the content of what it reads has changed.
-TOP_STAGES := 1_floorplan 2_pins 3_power 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place
+TOP_STAGES := 1_floorplan 2_pins 3_power 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place \
+  8_cts 9_global_route 10_detail_route
 
 top_script_1_floorplan := flow/top/floorplan.tcl
 top_script_2_pins := flow/top/pins.tcl
 top_script_3_power := flow/top/power.tcl
 top_script_4_scan_swap := flow/scan_swap.tcl
 top_script_5_global_place := flow/top/place.tcl
-top_script_6_scan_stitch := flow/scan_stitch.tcl
+top_script_6_scan_stitch := flow/top/scan_stitch.tcl
 top_script_7_detail_place := flow/top/detail_place.tcl
+top_script_8_cts := flow/top/cts.tcl
+top_script_9_global_route := flow/top/global_route.tcl
+top_script_10_detail_route := flow/top/detail_route.tcl
 
 top_input_1_floorplan := $(TOP_DIR)/synth/pia_top.v
 top_input_2_pins := $(TOP_DIR)/1_floorplan.odb
@@ -51,18 +55,28 @@ top_input_4_scan_swap := $(TOP_DIR)/3_power.odb
 top_input_5_global_place := $(TOP_DIR)/4_scan_swap.odb
 top_input_6_scan_stitch := $(TOP_DIR)/5_global_place.odb
 top_input_7_detail_place := $(TOP_DIR)/6_scan_stitch.odb
+top_input_8_cts := $(TOP_DIR)/7_detail_place.odb
+top_input_9_global_route := $(TOP_DIR)/8_cts.odb
+top_input_10_detail_route := $(TOP_DIR)/9_global_route.odb
+
+# From the clock tree on, hold is repaired at the fast corner with the tile's fast view, and later stages read the
+# constraints behind the tree.
+TILE_FAST_LIB ?= $(TILE_DIR)/$(TILE)_FF.lib
+top_corners_8_cts := PNR_FAST_LIBS="$(PNR_FAST_LIBS) $(TILE_FAST_LIB)"
+top_corners_9_global_route := PNR_FAST_LIBS="$(PNR_FAST_LIBS) $(TILE_FAST_LIB)" CLOCK_TREE_BUILT=1
+top_corners_10_detail_route := PNR_FAST_LIBS="$(PNR_FAST_LIBS) $(TILE_FAST_LIB)" CLOCK_TREE_BUILT=1
 
 TOP_PNR_ENV = TOP=pia_top TOP_THREADS=$(TOP_THREADS) SETTINGS=$(TOP_SETTINGS) SDC_FILE=$(TOP_SDC) REPORTS=$(TOP_DIR)/reports \
   PNR_HOOKS=$(TOP_PNR_HOOKS) PNR_LIBS="$(PNR_LIBS) $(TILE_LIB)" PNR_DONT_USE="$(PNR_DONT_USE)" \
   TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(TILE_LEF)" PLATFORM_RC=$(PLATFORM_RC) PLATFORM_TRACKS=$(PLATFORM_TRACKS)
 
 define top_stage
-$(eval $(call content_key,$(TOP_DIR)/$(1).key,$(top_input_$(1)) $(top_script_$(1)) flow/stage.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_PNR_HOOKS) tools/tools.mk,pia_top $(1) $(TILE_LEF) $(TILE_LIB) $(TILE_VIEWS_SUM)))
+$(eval $(call content_key,$(TOP_DIR)/$(1).key,$(top_input_$(1)) $(top_script_$(1)) flow/stage.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_PNR_HOOKS) tools/tools.mk,pia_top $(1) $(TILE_LEF) $(TILE_LIB) $(TILE_VIEWS_SUM) $(top_corners_$(1))))
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).key | top-tile-views
 	@mkdir -p $(TOP_DIR)/logs
-	$(TOP_PNR_ENV) STAGE=top_$(call stage_name,$(1)) STAGE_INPUT=$(top_input_$(1)) STAGE_OUTPUT=$$@ \
-	STAGE_SCRIPT=$(top_script_$(1)) $(PNR) flow/stage.tcl 2>&1 | tee $(TOP_DIR)/logs/$(1).log
+	$(TOP_PNR_ENV) $(top_corners_$(1)) STAGE=top_$(call stage_name,$(1)) STAGE_INPUT=$(top_input_$(1)) \
+	STAGE_OUTPUT=$$@ STAGE_SCRIPT=$(top_script_$(1)) $(PNR) flow/stage.tcl 2>&1 | tee $(TOP_DIR)/logs/$(1).log
 endef
 
 $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
@@ -81,11 +95,48 @@ $(TOP_DIR)/checks.ok: $(TOP_DIR)/checks.key
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(TILE_LEF) 2>&1 | tee $(TOP_DIR)/logs/9_floorplan_check.log
 	@touch $@
 
+# TRIAL GLOBAL ROUTE
+# The router's overflow on the placed top, from the last lines of its congestion report
+$(eval $(call content_key,$(TOP_DIR)/route_trial.key,$(TOP_DIR)/7_detail_place.odb flow/top/route_trial.tcl $(TOP_SETTINGS) $(TOP_PNR_HOOKS),pia_top route trial))
+
+$(TOP_DIR)/reports/route_trial.txt: $(TOP_DIR)/route_trial.key
+	$(TOP_PNR_ENV) STAGE=top_route_trial STAGE_INPUT=$(TOP_DIR)/7_detail_place.odb STAGE_OUTPUT= \
+	STAGE_SCRIPT=flow/top/route_trial.tcl $(PNR) flow/stage.tcl > $(TOP_DIR)/logs/8_route_trial.log 2>&1
+	@sed -n '/Final congestion report/,/^Total/p' $(TOP_DIR)/logs/8_route_trial.log > $@
+	@grep -h 'GRT-9011\|GRT-0018' $(TOP_DIR)/logs/8_route_trial.log >> $@
+	@cat $@
+
+# LAYOUT
+# The routed DEF with the kit's cell layouts and the tile's own, streamed by KLayout
+TILE_GDS ?= $(TILE_DIR)/$(TILE).gds
+$(eval $(call content_key,$(TOP_DIR)/gds.key,$(TOP_DIR)/10_detail_route.odb flow/gds.py tools/tools.mk,pia_top gds $(shell cat $(TILE_GDS) 2>/dev/null | sha256sum | cut -c1-16)))
+
+$(TOP_DIR)/pia_top.gds: $(TOP_DIR)/gds.key
+	@echo "pia_top layout: flow/gds.py on $(TOP_DIR)/10_detail_route.def"
+	@$(PYTHON_EXE) flow/gds.py --def $(TOP_DIR)/10_detail_route.def --tech $(KLAYOUT_TECH) \
+	$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(TILE_LEF),--lef $(lef)) $(foreach gds,$(CELL_GDS) $(TILE_GDS),--gds $(gds)) \
+	--out $@ > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
+	@tail -1 $(TOP_DIR)/logs/gds.log
+
 # TARGETS
-.PHONY: top-synth top-floorplan top-place ci-top
+.PHONY: top-synth top-floorplan top-place top-route-trial top-picture ci-top top-cts top-route top-gds
 top-synth: $(TOP_DIR)/synth/pia_top.v
 top-floorplan: $(TOP_DIR)/4_scan_swap.odb
 top-place: $(TOP_DIR)/7_detail_place.odb
+top-route-trial: $(TOP_DIR)/reports/route_trial.txt
+top-cts: $(TOP_DIR)/8_cts.odb
+top-route: $(TOP_DIR)/10_detail_route.odb
+top-gds: $(TOP_DIR)/pia_top.gds
+
+# The placed DEF also stands under a fixed name for the early sign-off.
 ci-top: $(TOP_DIR)/checks.ok
+	@cp $(TOP_DIR)/7_detail_place.def $(TOP_DIR)/ci.def
 	@cat $(TOP_DIR)/reports/top_detail_place.slack.txt
-	@echo "ci-top: placed top in $(TOP_DIR)/7_detail_place.def"
+	@echo "ci-top: placed top in $(TOP_DIR)/7_detail_place.def and $(TOP_DIR)/ci.def"
+
+# Standard cells show from about 0.25 um a pixel; coarser pictures draw the tiles and pins alone.
+top-picture: $(TOP_DIR)/7_detail_place.odb
+	@mkdir -p doc/pictures
+	@PICTURE_DEF=$(TOP_DIR)/7_detail_place.def PICTURE_PNG=doc/pictures/pia_top_placed.png PICTURE_RESOLUTION=0.25 \
+	EXTRA_LEFS=$(TILE_LEF) $(call PICTURE,$(TOP_DIR)/)
+	@echo "doc/pictures/pia_top_placed.png"

@@ -209,7 +209,7 @@ module pia_top_tb;
 
     // Table, configuration and residents
     send_beat(2'b11, config_record(), table_record(0, 1000));
-    for (int slot = 0; slot < 4; slot++) begin
+    for (int slot = 0; slot < NUM_RESIDENTS; slot++) begin
       for (int col = 0; col < 4; col += 2) begin
         send_beat(2'b11,
                   atom(KIND_RESIDENT, 0, col, slot, 16'h10 + 4 * slot + col, 16384, 1,
@@ -305,8 +305,8 @@ module pia_top_tb;
     check_unload(next_index + 1, 16'h1234, next_index, row0_sum_x, row2_sum_x);
     $display("second unload: row 0 residents fx sum %0d against atom %0d, row 2 resident fx %0d",
              row0_sum_x, held_atom_x, row2_sum_x);
-    $display("second unload: BATCH_END taken at edge %0d, its 18 records left over edges %0d to %0d, BATCH_END at %0d",
-             sent_cycle[sent_cycle.size() - 1], egress_cycle[next_index - 19], egress_cycle[next_index - 2],
+    $display("second unload: BATCH_END taken at edge %0d, its records left over edges %0d to %0d, BATCH_END at %0d",
+             sent_cycle[sent_cycle.size() - 1], egress_cycle[next_index - (4 * NUM_RESIDENTS + 3)], egress_cycle[next_index - 2],
              egress_cycle[next_index - 1]);
     if (row0_sum_x != -held_atom_x || row2_sum_x != 0) begin
       $display("ERROR: accumulators were not cleared by the first unload");
@@ -324,6 +324,8 @@ module pia_top_tb;
     rst_n = 1'b0;
     @(negedge clk);
     rst_n = 1'b1;
+    // Records from before the reset may still leave up to the third edge after it.
+    idle(3);
     reset_records = egress_log.size();
     idle(60);
     if (egress_log.size() != reset_records) begin

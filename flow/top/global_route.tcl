@@ -1,0 +1,30 @@
+# LAYERS
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $reports/$stage.congestion.rpt -verbose
+estimate_parasitics -global_routing
+read_constraints
+report_checks -path_delay max -scenes slow -group_path_count 5 > $reports/$stage.before_repair.txt
+
+# REPAIR
+# The routes of repaired nets are brought up to date at the end of the session.
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $reports/$stage.congestion_after.rpt
+estimate_parasitics -global_routing
+set parasitics_ready 1
+
+# REPORTS
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew capacitance fanout input_pin net} \
+  > $reports/$stage.paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -fields {slew input_pin} > $reports/$stage.hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.limits.txt
+report_clock_skew > $reports/$stage.clock.txt
