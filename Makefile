@@ -208,23 +208,16 @@ tile-clean:
 -include flow/top/top.mk
 
 # CONTINUOUS INTEGRATION
-# CI stops the tile at global placement, so its run of the top takes an abstract of the stitched tile, whose outline
-# and pins are fixed from the floorplan on. Without a timing view the paths into the tiles go untimed there.
-CI_TILE_DIR := $(TILE_DIR)/ci
+# CI takes the tile, the main partition, through global placement. The top is only synthesized there, with the tiles as
+# black boxes, since its layout needs the routed tile's views; its early sign-off reads that netlist.
 CI_TOP_DIR := build/pia_top_ci
 
-.PHONY: ci ci-top-flow
+.PHONY: ci ci-top-synth
 ci:
 	@bash scripts/ci.sh
 
-$(CI_TILE_DIR)/$(TILE).lef: $(TILE_DIR)/6_scan_stitch.odb flow/tile/abstract.tcl
-	@mkdir -p $(CI_TILE_DIR) $(TILE_DIR)/logs
-	@$(PNR_ENV) STAGE=abstract STAGE_INPUT=$< STAGE_OUTPUT= STAGE_SCRIPT=flow/tile/abstract.tcl \
-	ABSTRACT_LEF=$@ NETLIST=$(CI_TILE_DIR)/$(TILE).v PIN_PLAN=$(CI_TILE_DIR)/$(TILE).pins.csv \
-	$(PNR) flow/stage.tcl > $(TILE_DIR)/logs/ci_abstract.log 2>&1 || { tail -20 $(TILE_DIR)/logs/ci_abstract.log; exit 1; }
-
-ci-top-flow: $(CI_TILE_DIR)/$(TILE).lef
-	@$(MAKE) --no-print-directory ci-top TOP_DIR=$(CI_TOP_DIR) TILE_LEF=$(CI_TILE_DIR)/$(TILE).lef TILE_LIB=
+ci-top-synth:
+	@$(MAKE) --no-print-directory top-synth TOP_DIR=$(CI_TOP_DIR) TILE_LIB=
 
 # PICTURES
 # Committed pictures of the layouts, drawn from a stage's DEF by flow/picture.tcl

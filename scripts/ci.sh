@@ -45,9 +45,9 @@ step tile-function signoff_run ci_tile_function signoff/pia_tile.toml --only loc
 step tile-flow make ci-tile
 step tile-early signoff_run ci_tile_early signoff/pia_tile.toml --early build/pia_tile/6_scan_stitch.def
 
-# TOP FLOW
-step top-flow make ci-top-flow
-step top-early signoff_run ci_top_early signoff/pia_top.toml --early build/pia_top_ci/ci.def
+# TOP
+step top-synthesis make ci-top-synth
+step top-early signoff_run ci_top_early signoff/pia_top.toml --early build/pia_top_ci/synth/pia_top.v
 
 if ((failed)); then
   echo "failed steps: ${failures[*]}"
