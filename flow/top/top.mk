@@ -140,3 +140,34 @@ top-picture: $(TOP_DIR)/7_detail_place.odb
 	@PICTURE_DEF=$(TOP_DIR)/7_detail_place.def PICTURE_PNG=doc/pictures/pia_top_placed.png PICTURE_RESOLUTION=0.25 \
 	EXTRA_LEFS=$(TILE_LEF) $(call PICTURE,$(TOP_DIR)/)
 	@echo "doc/pictures/pia_top_placed.png"
+
+# HAND-OFF VIEWS
+# From the routed top, as for the tile: the abstract and the netlist, then each corner's Liberty and SPEF from a session
+# of its own with that corner's tile view. The block's constraints are constraints/pia_top.sdc.
+TOP_ROUTED := $(TOP_DIR)/10_detail_route.odb
+TOP_VIEWS := $(TOP_DIR)/pia_top.lef $(TOP_DIR)/pia_top.v $(foreach corner,SS TT FF,$(TOP_DIR)/pia_top_$(corner).lib)
+
+.PHONY: top-views
+all: top-views
+top-views: $(TOP_VIEWS) $(TOP_DIR)/pia_top.gds
+
+$(eval $(call content_key,$(TOP_DIR)/abstract.key,$(TOP_ROUTED) flow/top/abstract.tcl flow/stage.tcl $(TOP_SETTINGS) $(TOP_SDC) tools/tools.mk,pia_top abstract))
+
+$(TOP_DIR)/pia_top.lef $(TOP_DIR)/pia_top.v &: $(TOP_DIR)/abstract.key
+	@echo "pia_top abstract and netlist: flow/top/abstract.tcl on $(TOP_ROUTED)"
+	@$(TOP_PNR_ENV) CLOCK_TREE_BUILT=1 STAGE=top_abstract STAGE_INPUT=$(TOP_ROUTED) STAGE_OUTPUT= \
+	STAGE_SCRIPT=flow/top/abstract.tcl ABSTRACT_LEF=$(TOP_DIR)/pia_top.lef NETLIST=$(TOP_DIR)/pia_top.v \
+	$(PNR) flow/stage.tcl > $(TOP_DIR)/logs/abstract.log 2>&1 || { tail -20 $(TOP_DIR)/logs/abstract.log; exit 1; }
+
+define top_view
+$(eval $(call content_key,$(TOP_DIR)/view_$(1).key,$(TOP_ROUTED) flow/tile/timing_view.tcl flow/stage.tcl $(TOP_SETTINGS) $(TOP_SDC) tools/tools.mk,pia_top view $(1) $(TILE_VIEWS_SUM)))
+
+$(TOP_DIR)/pia_top_$(1).lib $(TOP_DIR)/pia_top_$(1).spef &: $(TOP_DIR)/view_$(1).key
+	@echo "pia_top $(1) view: flow/tile/timing_view.tcl on $(TOP_ROUTED)"
+	@$(TOP_PNR_ENV) PLATFORM_RCX=$(PLATFORM_RCX) PNR_LIBS="$(view_libs_$(1)) $(TILE_DIR)/$(TILE)_$(1).lib" CLOCK_TREE_BUILT=1 TIMING_VIEW=$(1) \
+	STAGE=top_view_$(1) STAGE_INPUT=$(TOP_ROUTED) STAGE_OUTPUT= STAGE_SCRIPT=flow/tile/timing_view.tcl \
+	VIEW_LIB=$(TOP_DIR)/pia_top_$(1).lib VIEW_SPEF=$(TOP_DIR)/pia_top_$(1).spef \
+	$(PNR) flow/stage.tcl > $(TOP_DIR)/logs/view_$(1).log 2>&1 || { tail -20 $(TOP_DIR)/logs/view_$(1).log; exit 1; }
+endef
+
+$(foreach corner,SS TT FF,$(eval $(call top_view,$(corner))))
