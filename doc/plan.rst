@@ -358,7 +358,11 @@ Top:
 - The west strip holds the ingress register and a row FIFO level with each
   row; the east strip holds the force FIFOs level with their rows and the
   egress stage next to the egress pins; the south strip holds each column's
-  capture register at the column's foot and the unload FIFO at its east end.
+  command and capture registers at the column's foot and the unload FIFO at
+  its east end. Each strip is 15.12 um wide, which gives a die of 408.24 x
+  395.28 um with a 4.32 um margin north of the array for the ties of the
+  row-0 column-bus inputs (run 025). The strips' logic is kept in boxes by
+  block, in data-flow order, so that no hop between relays leaves its strip.
 - The top's grid is an M8 and M9 mesh that lands on the tiles' M6 straps
   through M7. Each rail is fed at the node chip's bumps, taken as 16 um pads
   on a 43.2 um grid, with feed points on the M9 straps under each pad.
@@ -368,9 +372,12 @@ Clock, reset and test
 ---------------------
 
 - One clock ``clk`` and one tree per level. The tile's tree is built with a
-  bounded skew. The top's tree drives every tile's ``clk`` pin with matched
-  branches, with buffers only in the strips and channels, and balances the
-  strip registers to the tiles' insertion delay. Skew across every register
+  bounded skew from strong buffers, which keeps its insertion near 160 ps at
+  SS. The top drives the tiles' ``clk`` pins through an H-tree of its own
+  along the channels, rooted where the middle channels cross, with a driver
+  beside each tile's pin (36 ps between near and far columns at SS), and the
+  tree builder balances the strip registers against it, the tiles'
+  insertion included (run 024). Skew across every register
   of the array is held within 100 ps by our own flat-timing script.
 - ``rst_n`` is registered in the west strip, stretched to at least eight
   cycles and carried along each row through one register in every tile. The
@@ -383,5 +390,7 @@ Clock, reset and test
 - Tile ports are timed against the mean clock arrival at the tile's
   registers. A tile-to-tile link keeps about 150 ps inside each tile (800 ps
   of input and output delay), the column bus keeps 120 ps for its
-  feedthrough, and input paths get 25 ps of extra hold margin for the skew
-  between neighbours.
+  feedthrough, and input paths get 10 ps of extra hold margin for the skew
+  between neighbours. The plan asked for 25 ps, but each picosecond of it
+  costs about 2.5 ps of setup at SS on the lane inputs (run 027); flat
+  timing across both levels judges what is left.
