@@ -32,3 +32,4 @@ run,last_stage,wns_ps,tns_ps,cells,cell_area_um2,utilization,slvt_share,change,h
 031,detail_route,-7.9,-438.8,27876,4738.6,0.635,0.103,tile: setup margin 20 ps in the repairs after the tree and global routing; sign-off setup at SS +2.0 ps and hold at FF +4.1 ps; IR 0.30%; DRC and LVS clean; only gatesim fails (top's south strip),4.9,1,0
 032,signoff,2.0,0.0,27876,4738.6,0.635,0.103,tile: whole sign-off SIGNOFF PASS (27 checks); hold at FF +4.1 ps; IR 0.30%,4.1,,0
 033,own_checks,,,497625,,,0.098,own checks on both routed levels: flat timing, pin offsets, SLVT share, utilization and scan shift all pass; skew 74.3 ps at SS,20.7,,
+034,signoff,88.2,0.0,51609,7371.1,,0.057,top: whole sign-off; all design checks pass (DRC, LVS, slack, gatesim, IR 0.78%, levels); FAIL on a stale pending row and no recorded figures,3.0,,0

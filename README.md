@@ -18,10 +18,12 @@ to south on M5. The placed top is in doc/pictures/pia_top_placed.png.*
 ## Status
 
 The RTL is frozen (see below). The tile is signed off: its whole sign-off
-run gives SIGNOFF PASS (run 032). The top is routed and merged into GDS, and
-its whole sign-off run (run 034) had passed every check it had finished, all
-but DRC, levels and record, when this landing was written; the block is not
-signed off until that run gives SIGNOFF PASS.
+run gives SIGNOFF PASS (run 032). The top is not signed off yet. Its whole
+sign-off run (run 034) passes every check that judges the design, DRC, LVS,
+slack, gate-level simulation, IR drop and levels among them, but ends in
+SIGNOFF FAIL on bookkeeping: a pending row left from an unfinished DRC run,
+and no recorded top figures in runs/signoff.csv. The next whole run of the
+top, with --record, is the open step.
 
 Figures name the run in runs/ that made them (runs/runs.csv and the
 records beside it); bench, coverage and mutant figures come from the
@@ -37,7 +39,7 @@ sign-off runs of run 032 and run 034.
 | tile cells, first synthesis | planned 26,000 | 23,127 (N = 5) | run 011 |
 | top cells, tiles excluded, synthesis | planned 14,000, ceiling 28,000 | 21,679 | run 020 |
 | tile setup at SS, hold at FF, 5% OCV | met | +2.0 ps, +4.1 ps | run 032 |
-| top setup at SS, hold at SS and FF | met | +88 ps, +3.0 ps | run 025 |
+| top setup at SS, hold at SS and FF | met | +88.2 ps, +3.0 ps | run 034 |
 | tile clock skew, clock slew at TT | 30 ps at ports, 60 ps | 17.9 ps, 31.3 ps | run 032 |
 | skew across the array | at most 100 ps | 74.3 ps at SS, 45.9 ps at FF | own check `flat-timing` |
 | neighbour-path slacks | met | worst setup +353.5 ps, worst hold +20.7 ps at FF | own check `flat-timing` |
@@ -47,7 +49,7 @@ sign-off runs of run 032 and run 034.
 | tile side, pitch, channels | 2.16 um grid, 8.64 um grid, at most 10 um | 88.56 um, 95.04 um, 6.48 um | own check `pin-offsets` |
 | facing pin offset | 0 | 0.000 um on 4,464 pairs | own check `pin-offsets` |
 | scan shift through every chain | all | 4 of 4 tile, 20 of 20 top | own check `scan-shift` |
-| DRC, LVS | clean | tile clean; top LVS clean, DRC running | run 032, run 034 |
+| DRC, LVS | clean | both levels clean | run 032, run 034 |
 
 ## RTL freeze
 
@@ -80,8 +82,7 @@ they run. `build/` is the work area.
 
 ## Open items
 
-- The top's sign-off verdict is in runs/034-top-signoff.rst; see the status
-  line above.
+- The top's whole sign-off must run once more with --record (runs/034).
 - Hold repair in the top added about 15,000 buffers, because the strips'
   gated and ungated registers spread 181 ps in clock arrival (run 024). The
   top holds 51,609 placed cells against 21,679 from synthesis; a tree that
