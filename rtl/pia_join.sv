@@ -29,7 +29,7 @@ module pia_join (
 );
 
   localparam int LIST_DEPTH = 16;
-  localparam int SUM_DEPTH = 4;
+  localparam int SUM_DEPTH = pia_pkg::SUM_ENTRIES;
   localparam int LIST_COUNT_BITS = $clog2(LIST_DEPTH + 1);
 
   // LOCAL SUM

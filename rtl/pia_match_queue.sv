@@ -38,7 +38,7 @@ module pia_match_queue #(
 );
 
   localparam int DEPTH = 4;
-  localparam int SUM_ENTRIES = 4;         // local-sum FIFO depth
+  localparam int SUM_ENTRIES = pia_pkg::SUM_ENTRIES;  // local-sum FIFO depth
   localparam int ENTRY_BITS = NUM_RESIDENTS + 16 + 3 * 24;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam int RESERVE_BITS = $clog2(SUM_ENTRIES + 1);

@@ -9,6 +9,11 @@ package pia_pkg;
   localparam int RECORD_BITS = 128;
   localparam int FORCE_BITS = 113;
   localparam int COMMAND_BITS = 9;
+  // An atom holds a local-sum entry from its first pair's issue until the
+  // join takes its sum, up to 14 cycles at one atom every two cycles, so
+  // seven entries keep a row at full rate; the eighth covers a join that
+  // waits a cycle for the west partial.
+  localparam int SUM_ENTRIES = 8;
 
   // RECORD KINDS
   localparam logic [3:0] KIND_ATOM = 4'd1;
