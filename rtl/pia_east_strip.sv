@@ -1,7 +1,7 @@
 // East strip with the force FIFOs, egress merge and batch end.
 module pia_east_strip (
   input  logic clk,
-  input  logic egress_rst_n,                     // rst_n behind three relays
+  input  logic egress_rst_n,                     // rst_n straight from the pin
   input  logic chained_rst_n,                    // stretched reset behind four relays
   input  logic scan_en,
 

@@ -5,8 +5,6 @@ module pia_south_strip (
   input  logic scan_en,
 
   output logic east_rst_n,                       // stretched reset, four relays on
-  input  logic egress_rst_n_west,
-  output logic egress_rst_n_east,
   input  logic batch_done_east,
   output logic batch_done_west,
 
@@ -45,14 +43,6 @@ module pia_south_strip (
 
   always_ff @(posedge clk) begin
     strip_rst_n <= reset_relay[3];
-  end
-
-  // EGRESS RESET RELAYS
-  logic egress_reset_middle;
-
-  always_ff @(posedge clk) begin
-    egress_reset_middle <= egress_rst_n_west;
-    egress_rst_n_east <= egress_reset_middle;
   end
 
   // BATCH DONE RELAYS

@@ -39,7 +39,6 @@ module pia_top (
 
   // WEST STRIP
   logic stretched_rst_n;
-  logic egress_rst_n_west;
   logic batch_done_west;
   logic [ROWS-1:0] west_atom_valid;
   logic [ROWS-1:0][RECORD_BITS-1:0] west_atom_data;
@@ -53,7 +52,6 @@ module pia_top (
     .ingress_data(ingress_data),
     .ingress_ready(ingress_ready),
     .stretched_rst_n(stretched_rst_n),
-    .egress_rst_n(egress_rst_n_west),
     .batch_done(batch_done_west),
     .atom_valid(west_atom_valid),
     .atom_data(west_atom_data),
@@ -71,9 +69,10 @@ module pia_top (
   end
 
   // EAST STRIP
-  // Its resets and batch done travel through relays in the south strip.
+  // Its chained reset and batch done travel through relays in the south
+  // strip. The egress valid bits take rst_n straight from the pin, so the
+  // egress offers nothing in any cycle after an edge that samples it low.
   logic east_rst_n;
-  logic egress_rst_n_east;
   logic batch_done_east;
   logic unload_start;
   logic [1:0] unload_valid;
@@ -94,7 +93,7 @@ module pia_top (
 
   pia_east_strip u_east (
     .clk(clk),
-    .egress_rst_n(egress_rst_n_east),
+    .egress_rst_n(rst_n),
     .chained_rst_n(east_rst_n),
     .scan_en(scan_en),
     .force_valid(east_force_valid),
@@ -126,8 +125,6 @@ module pia_top (
     .rst_n(stretched_rst_n),
     .scan_en(scan_en),
     .east_rst_n(east_rst_n),
-    .egress_rst_n_west(egress_rst_n_west),
-    .egress_rst_n_east(egress_rst_n_east),
     .batch_done_east(batch_done_east),
     .batch_done_west(batch_done_west),
     .unload_start(unload_start),

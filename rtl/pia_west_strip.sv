@@ -9,7 +9,6 @@ module pia_west_strip (
   output logic ingress_ready,
 
   output logic stretched_rst_n,
-  output logic egress_rst_n,                     // first of the egress reset relays
   input  logic batch_done,
 
   output logic [pia_pkg::ROWS-1:0] atom_valid,
@@ -29,12 +28,6 @@ module pia_west_strip (
     .released(released)
   );
 
-  // EGRESS RESET RELAY
-  // The egress lies across the array, so its reset leaves from here through
-  // a register beside the pin and two more in the south strip.
-  always_ff @(posedge clk) begin
-    egress_rst_n <= rst_n;
-  end
 
   // ROW SORT
   function automatic logic [ROWS-1:0] record_rows(input logic [3:0] kind, input logic [1:0] row);

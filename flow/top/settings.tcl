@@ -73,8 +73,8 @@ set band_utilization 0.45       ;# of the middle bands and the unload FIFO's box
 set foot_margin 2.16            ;# beyond the column pins
 set relay_box 4.32              ;# side of a lone relay's box
 set corner_cells {
-  southwest {u_south.egress_reset_middle* u_south.batch_done_west* u_south.reset_relay?0?*}
-  southeast {u_south.egress_rst_n_east* u_south.batch_done_middle* u_south.reset_relay?3?*}
+  southwest {u_south.batch_done_west* u_south.reset_relay?0?*}
+  southeast {u_south.batch_done_middle* u_south.reset_relay?3?*}
 }
 set relay_cells {1 {u_south.reset_relay?1?*} 2 {u_south.reset_relay?2?*}}  ;# under the west part of column N
 
