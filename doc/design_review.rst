@@ -110,3 +110,66 @@ tracks, and about 140 on each north and south edge against 1,666 M5
 tracks. Hold between neighbour tiles at FF needs one or two hold buffers
 behind each tile input pin. The top grid's IR drop needs the bump model
 that :doc:`plan` states.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements, after both levels
+had been routed, raised four cases. Each was run on the design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 30 24
+
+   * - #
+     - outcome
+     - case
+     - fix
+     - covered by
+   * - 9
+     - failed, fixed
+     - The sustained workload matches every slot, so a row needs an atom
+       only every five cycles. With exactly two matches per tile a row
+       must take one every two cycles. An atom holds its local-sum
+       reservation for up to 14 cycles and a tile had four, so the array
+       gave 9.85 pairs per cycle (13.71 with three matches, 5.33 instead
+       of 8.00 with one).
+     - Eight local-sum entries per tile. The specification states the
+       rate for two matches and for one.
+     - ``workload``: batches with every slot, exactly two and exactly one
+       match per tile, each held to its floor; the run's figure is the
+       lesser full-rate batch.
+   * - 10
+     - held, specified
+     - A window taken as the top bits of the radius and compared by
+       magnitude rejects negative deltas inside the cutoff (R = 0x0A8000,
+       d = -0x0A4000 gives h = -11), and a model that copies the filter
+       agrees with the RTL.
+     - The filter was already asymmetric (``~L <= h <= L``). The
+       specification now proves that any L from floor(R / 65536) up
+       passes every pair within the cutoff.
+     - ``wrap``: deltas of plus and minus 0x0A4000 and at the cutoff on
+       the negative side. A model test against a plain all-pairs sum that
+       uses the cutoff alone.
+   * - 11
+     - held, specified
+     - If a row's BATCH_END counted as delivered on arrival at the east
+       strip, an unload could overtake two of that row's forces still
+       queued behind a stalled egress.
+     - The unload starts only when BATCH_END heads all four force FIFOs.
+       The specification makes BATCH_END the batch's last egress record.
+     - ``batchend``: the last atoms in row 0 behind a held egress, with
+       and without loaded residents; the bench fails any record of a
+       batch behind its BATCH_END or RESIDENT_FORCE records.
+   * - 12
+     - ingress held, egress fixed
+     - After a one-cycle ``rst_n`` pulse the ingress might take a record
+       while the west strip is already in reset, and the egress kept
+       offering records from before the reset for three cycles.
+     - ``ingress_ready`` was already cleared by ``rst_n`` itself and no
+       transfer happens at an edge that samples it low. The egress valid
+       bits now take ``rst_n`` from the pin, so the egress offers nothing
+       after such an edge.
+     - ``reset_stream`` and ``reset_unload``: one-cycle pulses against a
+       held egress and an offering ingress, and an access in the first
+       cycle after reset.

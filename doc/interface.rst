@@ -328,9 +328,20 @@ The filter takes the wrapped difference ``d = (a - b) mod 2**24`` of each
 coordinate (atom minus resident), read as a signed 24-bit number, and its
 top eight bits ``h = d[23:16]`` as a signed 8-bit number. With the window
 limit L (signed 8-bit), the axis passes when ``~L <= h <= L``, where
-``~L = -L - 1``. L = -1 passes nothing and L = 127 passes everything. For
-a cutoff of R units, L = ceil(R / 65536) lets through every pair within the
-cutoff.
+``~L = -L - 1``. L = -1 passes nothing and L = 127 passes everything.
+
+The bound is one wider below than above because h is d / 2\ :sup:`16`
+rounded toward minus infinity. Let R = sqrt(cutoff_sq), so that a pair
+within the cutoff has \|d\| < R on every axis. Any L with
+floor(R / 65536) <= L <= 127 then lets through every pair within the
+cutoff: for d >= 0, h = floor(d / 65536) <= floor(R / 65536) <= L, and for
+d < 0, h >= floor(-R / 65536) >= -floor(R / 65536) - 1 >= ~L. The least such
+limit is L = floor(R / 65536), and ceil(R / 65536) is also safe. Example:
+R = 0x0A8000 gives L = 10. A delta of +0x0A4000 has h = 10 and a delta of
+-0x0A4000 (0xF5C000) has h = -11; both pass, as both pairs may lie within
+the cutoff. The filter only saves pipeline slots: the cutoff compare of
+step 3 alone decides which pairs contribute, so with such a limit the
+forces equal the sum over every pair of the row with r2 < cutoff_sq.
 
 A matched pair is evaluated with the arithmetic below. All values are
 two's-complement integers. ``rhe(v, s)`` is v / 2\ :sup:`s` rounded to the
@@ -419,7 +430,9 @@ BATCH_END closes a batch. The block applies these rules:
 
 The egress order is therefore: the ATOM_FORCE records of the batch, then its
 RESIDENT_FORCE records, then its BATCH_END record, then the records of the
-next batch.
+next batch. The BATCH_END record is the batch's last egress record whatever
+the egress backpressure and whichever row's atoms came last: no record of
+the batch, of any row, follows it.
 
 Order and shared resources
 --------------------------
@@ -461,11 +474,12 @@ domain. A pulse of any length, one cycle included, gives a full reset.
 - ``ingress_ready`` is low in every cycle after an edge that samples
   ``rst_n`` low. It rises again within 24 cycles after the first edge that
   samples ``rst_n`` high, once every tile has left reset.
-- The reset reaches the egress through three registers, because the egress
-  lies across the array from the ``rst_n`` pin. Counting the first edge that
-  samples ``rst_n`` low as edge 0, ``egress_valid`` is low in every cycle
-  after edge 3 until the reset has ended. Beats offered up to edge 3 are
-  complete records from before the reset, and may be transferred.
+- ``egress_valid`` is low in every cycle after an edge that samples
+  ``rst_n`` low, and stays low until records of the traffic after the reset
+  arrive. A beat offered in a cycle in which ``rst_n`` is low is a complete
+  record from before the reset: it may be transferred at that edge, and the
+  network may keep or drop it. No beat from before the reset is offered
+  once ``rst_n`` has been sampled low.
 - Records inside the block when the reset arrives are lost, including an
   unload in progress.
 - Reset clears the slot valid bits and sets the window to -1. Table,
@@ -496,6 +510,13 @@ the ingress stops taking beats once the row's buffer is full. In a long
 batch in which every atom matches every slot of its row, the array
 evaluates 16 pairs per cycle, less only the fill and drain at the batch's
 ends.
+
+The row rate holds whatever the number of matches. With atoms offered two
+a beat in every cycle and spread evenly over the rows, a row takes one atom
+every two cycles when each atom matches at most two slots of each tile. In
+a long batch in which each atom matches exactly two slots of every tile of
+its row, the array again evaluates 16 pairs per cycle, and 8 with exactly
+one.
 
 Scan
 ----

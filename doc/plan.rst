@@ -283,9 +283,13 @@ Match, queue and result list
 - A load record waits at the head until the match queue, the issue register,
   the nine pipeline stages and the accumulate stage hold no pair. It is then
   applied and forwarded east.
-- The result list holds 16 entries. The local-sum FIFO holds 4 finished
+- The result list holds 16 entries. The local-sum FIFO holds 8 finished
   sums, and the arbiter issues an atom's first pair only when an entry is
-  free for it.
+  free for it. An atom holds its entry from its first pair's issue until
+  the join takes its sum: issue, nine stages, accumulate, and the wait for
+  the west partial, up to 14 cycles. At one atom every two cycles that is
+  seven entries; the eighth is margin. With four, a row whose atoms match
+  two slots of each tile took one atom every 3.2 cycles.
 - The join takes the head of the result list when its local sum is ready
   (for a matched atom), the west partial is present (columns 1 to 3) and the
   east force lane has a credit. It sends ``tag`` and the sum of the two, or a
@@ -316,7 +320,13 @@ Top
   capture registers and the unload FIFO.
 - The reset is stretched in the west strip and carried along each row
   through the register in every tile; the east and south strips take it
-  through a chain of equal depth.
+  through a chain of equal depth. The egress valid bits and the east
+  strip's merge hold take ``rst_n`` from the pin, so the egress offers
+  nothing after an edge that samples it low.
+- A row's BATCH_END counts as delivered only when it stands at the head of
+  that row's force FIFO in the east strip, so every force record of the row
+  ahead of it has already entered the egress register. The unload starts
+  when the heads of all four FIFOs are BATCH_END records.
 
 Floorplan
 ---------
@@ -381,8 +391,12 @@ Clock, reset and test
   of the array is held within 100 ps by our own flat-timing script.
 - ``rst_n`` is registered in the west strip, stretched to at least eight
   cycles and carried along each row through one register in every tile. The
-  east and south strips take it through a chain of equal depth, and the
-  egress through three relay registers along the south strip.
+  east and south strips take it through a chain of equal depth. The egress
+  valid bits take ``rst_n`` from the pin within the cycle. The net runs
+  down the west strip, along the south strip and up the east strip,
+  buffered in the strips, so the pin sits on the west edge level with the
+  egress band rather than with the ingress. At the tree stage this moved
+  the path from +0.4 ps to +42.9 ps at SS.
 - Every flop is swapped for ASAP7's SDFH after the floorplan and stitched by
   location after global placement: four chains a tile, from ``scan_in`` on
   the west edge to ``scan_out`` on the east edge, each ending in a lockup

@@ -2,7 +2,7 @@ set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_middle [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
 
-# CLOCK, RESET AND SHIFT ENABLE
+# CLOCK AND SHIFT ENABLE
 # These sit in the middle of the west edge, where the clock tree will start.
 set offset [expr {-($middle_pin_pitch * ([llength $middle_pins] - 1)) / 2.0}]
 foreach name $middle_pins {
@@ -39,6 +39,13 @@ set_io_pin_constraint -pin_names [get_ports {ingress_valid* ingress_data* ingres
   -region left:[band_range [dict get $middle_channels west]]
 set_io_pin_constraint -pin_names [get_ports {egress_valid* egress_data* egress_ready}] \
   -region right:[band_range [dict get $middle_channels east]]
+
+# RESET
+# The egress valid bits take rst_n within the cycle, down the west strip, along the south strip and up the east
+# strip, so the pin sits level with the egress band rather than with the ingress.
+set reset_band [split [band_range $reset_pin_channel] -]
+place_pin -pin_name $reset_pin -layer $pin_layer \
+  -location [list 0 [expr {([lindex $reset_band 0] + [lindex $reset_band 1]) / 2.0}]] -force_to_die_boundary
 
 # STRIP CHAINS
 # The strip chains run from the north end of the west strip round to the north end of the east strip.

@@ -27,7 +27,9 @@ set strip_min {west 4.32 east 15.12 south 15.12}  ;# room for the relays, repeat
 # PINS
 set pin_layer M4
 set pin_spacing_tracks 2
-set middle_pins {clk rst_n scan_en}
+set middle_pins {clk scan_en}
+set reset_pin rst_n
+set reset_pin_channel 2        ;# the channel under this row, level with the egress band
 set middle_pin_pitch 1.92
 set bus_pin_reach 60.0          ;# ingress and egress pins lie within this of the strips' middle bands
 set strip_chain_pin_offset 4.32 ;# strip chain ports from the north corners
