@@ -32,8 +32,9 @@ module pia_top_tb;
   localparam int KNOB_EGRESS_HOLD = 5;
   localparam int KNOB_JUNK        = 6;
   localparam int KNOB_LATENCY     = 7;
-  localparam int KNOB_PAIRS       = 8;
+  localparam int KNOB_PAIRS       = 8;   // floor of the batch's pair rate, in hundredths
   localparam int KNOB_MAX_CYCLES  = 9;
+  localparam int KNOB_FIGURE      = 10;
 
   localparam int EGRESS_ALWAYS    = 0;
   localparam int EGRESS_RANDOM    = 1;
@@ -43,15 +44,20 @@ module pia_top_tb;
   localparam int AFTER_CYCLES         = 0;
   localparam int AFTER_INGRESS_BEATS  = 1;
   localparam int AFTER_EGRESS_RECORDS = 2;
+  localparam int UNDER_LOAD           = 'h10;  // trigger flag
+  localparam int DURING_UNLOAD        = 'h20;  // trigger flag
 
   localparam int RESET_IDLE  = 0;
   localparam int RESET_ARMED = 1;
   localparam int RESET_DELAY = 2;
   localparam int RESET_PULSE = 3;
+  localparam int RESET_LOAD_WAIT = 4;
 
   localparam int POWER_UP_CYCLES = 5;
   localparam int READY_LIMIT     = 24;  // cycles from reset release to ingress_ready
-  localparam int EGRESS_RESET_EDGES = 3;  // edges for which beats from before a reset may still leave
+  localparam int RESET_TAKE_EDGES = 3;  // edges after a reset's first that take no beat
+  localparam int LOAD_WAIT_LIMIT = 2000;
+  localparam int MAX_BATCHES     = 128;
   localparam int LATENCY_LIMIT   = 28;
   localparam int UNMATCHED_LATENCY_LIMIT = 14;
   localparam int STALL_LIMIT     = 3000;
@@ -119,11 +125,11 @@ module pia_top_tb;
   logic   finished = 1'b0;
   logic   reset_acted = 1'b0;
   logic   checks_on = 1'b0;
-  logic   egress_checks_on = 1'b0;
   logic   prev_rst_low = 1'b0;
+  logic   reset_edge = 1'b0;        // this edge samples rst_n low
   longint reset_first_edge = 0;     // edge 0 of the latest reset
-  longint egress_quiet_until = 0;   // last edge that must see egress_valid low
-  logic   abandon_pending = 1'b0;
+  logic   egress_quiet = 1'b0;      // no beat taken since an edge sampling rst_n low
+  logic   first_beat_pending = 1'b0;
   logic   ready_wait_active = 1'b0;
   int     ready_wait = 0;
   int     power_up_left = POWER_UP_CYCLES;
@@ -157,7 +163,6 @@ module pia_top_tb;
   int     phase_left = 0;
   logic   junk_on = 1'b0;
   logic   latency_on = 1'b0;
-  logic   pairs_on = 1'b0;
 
   // reset program
   int     reset_state = RESET_IDLE;
@@ -167,6 +172,8 @@ module pia_top_tb;
   int     reset_pulse = 0;
   int     delay_left = 0;
   int     pulse_left = 0;
+  int     load_wait_cycles = 0;
+  logic   load_pulse = 1'b0;        // the pulse started in a cycle with both sides busy
   longint armed_cycles = 0;
   longint armed_beats = 0;
   longint armed_records = 0;
@@ -183,7 +190,9 @@ module pia_top_tb;
   longint batch_ends_seen = 0;
   longint discarded = 0;
   longint resets_applied = 0;
-  longint late_records = 0;         // taken between edges 1 and 3 of a reset
+  longint late_records = 0;         // taken at the first edge of a reset
+  longint loaded_resets = 0;
+  longint first_beats_taken = 0;
   longint segment_atoms_in = 0;
   longint segment_batch_ends_in = 0;
   longint segment_atoms_out = 0;
@@ -194,12 +203,17 @@ module pia_top_tb;
   logic [15:0] worst_latency_tag = '0;
   longint worst_unmatched_latency = 0;
   longint unmatched_atoms = 0;
-  longint segment_atom_total = 0;
+  longint batch_atom_total = 0;
+  longint batch_atoms_out = 0;
   longint window_first = 0;
   longint window_last = 0;
   longint window_start_cycle = 0;
   longint window_end_cycle = 0;
   longint window_pairs = 0;
+  int     pairs_floor [MAX_BATCHES];   // per batch of the segment, -1 unmeasured
+  logic   pairs_figure [MAX_BATCHES];
+  real    figure_rate = 0.0;
+  int     figure_batches = 0;
 
   logic [31:0] rng_state = 32'h1234_5678;
 
@@ -255,10 +269,12 @@ module pia_top_tb;
     unload_head = 0;
     unload_tail = 0;
     batch_closed = 1'b0;
+    batch_atom_total = 0;
     while (exp_ctl(exp_ptr) == EXP_ATOM_FORCE) begin
       automatic int row = int'(exp_mem[exp_ptr][123:122]);
       row_mem[row][row_tail[row]] = exp_mem[exp_ptr][151:0];
       row_tail[row]++;
+      batch_atom_total++;
       exp_ptr++;
     end
     while (exp_ctl(exp_ptr) == EXP_RESIDENT_FORCE) begin
@@ -273,18 +289,21 @@ module pia_top_tb;
     end else if (exp_ctl(exp_ptr) != EXP_SEGMENT_END) begin
       fail($sformatf("bad expectation entry %0d", exp_ptr));
     end
+
+    // steady window, without the first and last tenth of the batch
+    batch_atoms_out = 0;
+    window_first = batch_atom_total / 10;
+    window_last = batch_atom_total * 9 / 10;
+    window_start_cycle = 0;
+    window_end_cycle = 0;
+    window_pairs = 0;
   endtask
 
   task automatic start_segment();
-    automatic int index = exp_ptr;
-    segment_atom_total = 0;
-    while (exp_ctl(index) != EXP_SEGMENT_END && exp_ctl(index) != EXP_END) begin
-      if (exp_ctl(index) == EXP_ATOM_FORCE) segment_atom_total++;
-      index++;
+    for (int batch = 0; batch < MAX_BATCHES; batch++) begin
+      pairs_floor[batch] = -1;
+      pairs_figure[batch] = 1'b0;
     end
-    window_first = segment_atom_total / 10;
-    window_last = segment_atom_total * 9 / 10;
-    window_pairs = 0;
     segment_atoms_in = 0;
     segment_batch_ends_in = 0;
     segment_atoms_out = 0;
@@ -300,6 +319,10 @@ module pia_top_tb;
     for (int row = 0; row < 4; row++)
       if (row_head[row] != row_tail[row]) return 1'b0;
     return 1'b1;
+  endfunction
+
+  function automatic logic unload_under_way();
+    return rows_empty() && batch_closed && unload_head > 0 && unload_head < unload_tail;
   endfunction
 
   function automatic logic all_consumed();
@@ -336,6 +359,33 @@ module pia_top_tb;
     return text == "" ? " nothing" : text;
   endfunction
 
+  // PAIR RATE
+  // The rate is taken between the egress of two ATOM_FORCE records of the
+  // batch, so that the fill before and the drain after are left out.
+  task automatic measure_batch(int batch);
+    automatic longint cycles = window_end_cycle - window_start_cycle;
+    automatic real rate;
+    if (batch >= MAX_BATCHES || pairs_floor[batch] < 0) return;
+    if (window_first == 0 || cycles <= 0) begin
+      fail($sformatf("no steady window for pairs_per_cycle in batch %0d of %0d atoms",
+                     batch, batch_atom_total));
+      return;
+    end
+    rate = real'(window_pairs) / real'(cycles);
+    $display("BENCH batch %0d: %0.2f pairs per cycle, %0d pairs in %0d cycles, ATOM_FORCE %0d to %0d of %0d, floor %0.2f",
+             batch, rate, window_pairs, cycles, window_first, window_last, batch_atom_total,
+             real'(pairs_floor[batch]) / 100.0);
+    if (window_pairs * 100 < longint'(pairs_floor[batch]) * cycles) begin
+      fail($sformatf("batch %0d evaluates %0.2f pairs per cycle, below its floor of %0.2f",
+                     batch, rate, real'(pairs_floor[batch]) / 100.0));
+      return;
+    end
+    if (pairs_figure[batch]) begin
+      if (figure_batches == 0 || rate < figure_rate) figure_rate = rate;
+      figure_batches++;
+    end
+  endtask
+
   // EGRESS CHECK
   task automatic check_record(logic [127:0] record);
     automatic logic [3:0] kind = record[127:124];
@@ -343,7 +393,7 @@ module pia_top_tb;
     automatic logic [151:0] expected;
     automatic longint latency;
     armed_records++;
-    if (abandon_pending) late_records++;
+    if (reset_edge) late_records++;
     case (kind)
       4'd1: begin
         if (row_head[row] == row_tail[row]) begin
@@ -378,10 +428,11 @@ module pia_top_tb;
           worst_latency = latency;
           worst_latency_tag = record[111:96];
         end
-        if (segment_atoms_out == window_first) window_start_cycle = cycle;
-        if (segment_atoms_out > window_first && segment_atoms_out <= window_last)
+        batch_atoms_out++;
+        if (batch_atoms_out == window_first) window_start_cycle = cycle;
+        if (batch_atoms_out > window_first && batch_atoms_out <= window_last)
           window_pairs += longint'(expected[151:128]);
-        if (segment_atoms_out == window_last) window_end_cycle = cycle;
+        if (batch_atoms_out == window_last) window_end_cycle = cycle;
       end
       4'd2: begin
         if (!rows_empty()) begin
@@ -403,7 +454,12 @@ module pia_top_tb;
         resident_forces_seen++;
       end
       4'd5: begin
-        if (!rows_empty() || unload_head != unload_tail || !batch_closed) begin
+        if (!rows_empty()) begin
+          fail($sformatf("BATCH_END %032h ahead of the batch's ATOM_FORCE records, expecting%s",
+                         record, outstanding()));
+          return;
+        end
+        if (unload_head != unload_tail || !batch_closed) begin
           fail($sformatf("BATCH_END %032h not expected yet, expecting%s", record, outstanding()));
           return;
         end
@@ -412,6 +468,8 @@ module pia_top_tb;
           return;
         end
         batch_ends_seen++;
+        measure_batch(int'(segment_batch_ends_out));
+        if (failed) return;
         segment_batch_ends_out++;
         load_batch();
       end
@@ -454,7 +512,13 @@ module pia_top_tb;
       end
       KNOB_JUNK:        junk_on = value != 0;
       KNOB_LATENCY:     latency_on = value != 0;
-      KNOB_PAIRS:       pairs_on = value != 0;
+      // Both apply to the batch that the ingress is taking now.
+      KNOB_PAIRS: begin
+        if (segment_batch_ends_in < MAX_BATCHES) pairs_floor[segment_batch_ends_in] = int'(value);
+      end
+      KNOB_FIGURE: begin
+        if (segment_batch_ends_in < MAX_BATCHES) pairs_figure[segment_batch_ends_in] = value != 0;
+      end
       KNOB_MAX_CYCLES:  max_cycles = value;
       default:          fail($sformatf("unknown knob %0d", knob));
     endcase
@@ -479,7 +543,6 @@ module pia_top_tb;
       end
       return;
     end
-    if (abandon_pending) return;
     forever begin
       if (gap_left > 0) begin
         gap_left--;
@@ -575,22 +638,34 @@ module pia_top_tb;
   endtask
 
   task automatic plan_reset();
+    automatic int count_kind = reset_trigger & 'hF;
     if (reset_state == RESET_ARMED) begin
       armed_cycles++;
-      if ((reset_trigger == AFTER_CYCLES && armed_cycles >= reset_count)
-          || (reset_trigger == AFTER_INGRESS_BEATS && armed_beats >= reset_count)
-          || (reset_trigger == AFTER_EGRESS_RECORDS && armed_records >= reset_count)) begin
+      if ((count_kind == AFTER_CYCLES && armed_cycles >= reset_count)
+          || (count_kind == AFTER_INGRESS_BEATS && armed_beats >= reset_count)
+          || (count_kind == AFTER_EGRESS_RECORDS && armed_records >= reset_count)) begin
         reset_state = RESET_DELAY;
         delay_left = reset_delay;
       end
     end
     if (reset_state == RESET_DELAY) begin
-      if (delay_left == 0) begin
+      if (delay_left > 0) begin
+        delay_left--;
+      end else if ((reset_trigger & UNDER_LOAD) != 0) begin
+        reset_state = RESET_LOAD_WAIT;
+        load_wait_cycles = 0;
+      end else begin
         reset_state = RESET_PULSE;
         pulse_left = reset_pulse;
-      end else begin
-        delay_left--;
       end
+    end
+    // The pulse itself starts at the falling edge, once the cycle is seen
+    // to qualify.
+    if (reset_state == RESET_LOAD_WAIT) begin
+      load_wait_cycles++;
+      if (load_wait_cycles > LOAD_WAIT_LIMIT)
+        fail($sformatf("reset under load: no cycle in %0d with an egress beat waiting and an ingress beat offered to a ready ingress",
+                       LOAD_WAIT_LIMIT));
     end
     if (reset_state == RESET_PULSE) begin
       if (pulse_left > 0) begin
@@ -651,20 +726,13 @@ module pia_top_tb;
         return;
       end
     end
-    if (pairs_on) begin
-      if (window_end_cycle <= window_start_cycle) begin
-        fail("no steady window for pairs_per_cycle");
-        return;
-      end
-      $display("FIGURE pairs_per_cycle %0.2f",
-               real'(window_pairs) / real'(window_end_cycle - window_start_cycle));
-      $display("BENCH window: %0d pairs in %0d cycles, ATOM_FORCE %0d to %0d of %0d",
-               window_pairs, window_end_cycle - window_start_cycle, window_first,
-               window_last, segment_atom_total);
-    end
+    if (figure_batches > 0)
+      $display("FIGURE pairs_per_cycle %0.2f", figure_rate);
     $display("BENCH counts: test %s, %0d cycles, %0d beats and %0d records in, ATOM_FORCE %0d, RESIDENT_FORCE %0d, BATCH_END %0d checked, %0d of them during a reset, %0d dropped by %0d resets",
              case_name, cycle, beats_in, records_in, atom_forces_seen,
              resident_forces_seen, batch_ends_seen, late_records, discarded, resets_applied);
+    $display("BENCH resets: %0d first beats taken at the first edge with ingress_ready high, %0d pulses under load",
+             first_beats_taken, loaded_resets);
     $display("BENCH PASS");
     finished = 1'b1;
     $finish;
@@ -720,7 +788,7 @@ module pia_top_tb;
     if (!failed && !finished) begin
       cycle++;
       checks_on = reset_acted;
-      if (reset_acted && cycle > reset_first_edge + EGRESS_RESET_EDGES) egress_checks_on = 1'b1;
+      reset_edge = !s_rst;
       if (cycle > max_cycles) fail($sformatf("watchdog: run longer than %0d cycles", max_cycles));
 
       // ingress_ready, from the edge after the first reset edge on
@@ -737,21 +805,37 @@ module pia_top_tb;
         end
       end
 
-      // egress
-      // The power-up reset takes three edges to reach the egress, so the
-      // egress is judged from edge 4 of the first reset on. Beats offered
-      // up to edge 3 of a later reset still belong to the old segment.
-      if (egress_checks_on) begin
+      // reset under load
+      // The pulse was raised in a cycle in which the egress offered a beat
+      // against egress_ready low and the ingress was offered a beat with
+      // ingress_ready high. Neither beat may be taken at this edge.
+      if (load_pulse && !s_rst) begin
+        load_pulse = 1'b0;
+        if (s_evalid == 2'b00 || s_eready !== 1'b0 || s_ready !== 1'b1 || s_ivalid == 2'b00)
+          fail($sformatf("reset under load found egress_valid %b, egress_ready %b, ingress_ready %b, ingress_valid %b",
+                         s_evalid, s_eready, s_ready, s_ivalid));
+        else begin
+          loaded_resets++;
+          $display("BENCH reset under load at cycle %0d: egress beat %b held, ingress beat %b offered with ingress_ready high%s",
+                   cycle, s_evalid, s_ivalid,
+                   unload_under_way() ? $sformatf(", %0d RESIDENT_FORCE of the unload to come",
+                                                  unload_tail - unload_head) : "");
+        end
+      end
+
+      // egress, from the edge after the first reset edge on
+      // A beat offered in a cycle with rst_n low is still checked as a
+      // record of the old segment. After an edge that samples rst_n low the
+      // egress stays quiet until a beat of the new segment has been taken.
+      if (checks_on) begin
         if ($isunknown(s_evalid))
           fail($sformatf("egress_valid %b unknown", s_evalid));
         if (s_evalid == 2'b10) fail("egress_valid is 2'b10");
-        if (cycle > reset_first_edge + EGRESS_RESET_EDGES && cycle <= egress_quiet_until
-            && s_evalid !== 2'b00)
-          fail($sformatf("egress_valid %b in the cycle before edge %0d of a reset, after edge %0d",
-                         s_evalid, cycle - reset_first_edge, EGRESS_RESET_EDGES));
+        if (egress_quiet && s_evalid !== 2'b00)
+          fail($sformatf("egress_valid %b in the cycle after edge %0d of a reset, before any beat of the traffic after it was taken",
+                         s_evalid, cycle - 1 - reset_first_edge));
         if (hold_pending && (s_evalid !== hold_valid || s_edata[127:0] !== hold_data[127:0]
-                             || (s_evalid[1] && s_edata[255:128] !== hold_data[255:128]))
-            && !(s_evalid == 2'b00 && cycle > reset_first_edge && cycle <= egress_quiet_until))
+                             || (s_evalid[1] && s_edata[255:128] !== hold_data[255:128])))
           fail($sformatf("offered egress beat changed before transfer: %b %064h became %b %064h",
                          hold_valid, hold_data, s_evalid, s_edata));
         if (!failed && s_evalid != 2'b00 && s_eready) begin
@@ -759,21 +843,16 @@ module pia_top_tb;
           check_record(s_edata[127:0]);
           if (s_evalid[1] && !failed) check_record(s_edata[255:128]);
         end
-        hold_pending = s_evalid != 2'b00 && !s_eready;
+        hold_pending = s_evalid != 2'b00 && !s_eready && s_rst;
         hold_valid = s_evalid;
         hold_data = s_edata;
       end
 
-      // The old segment is given up once its last beats may have left.
-      if (!failed && abandon_pending && cycle >= reset_first_edge + EGRESS_RESET_EDGES) begin
-        abandon_pending = 1'b0;
-        abandon_segment();
-      end
-
       // ingress transfer
       if (s_rst && s_ready === 1'b1 && s_ivalid != 2'b00 && checks_on) begin
-        if (abandon_pending)
-          fail("ingress beat taken within three edges of a reset, while every tile is still in reset");
+        if (cycle <= reset_first_edge + RESET_TAKE_EDGES)
+          fail($sformatf("ingress beat taken within %0d edges of a reset, while every tile is still in reset",
+                         RESET_TAKE_EDGES));
         if (!offer || s_ivalid !== offer_valid
             || (s_ivalid[0] && s_idata[127:0] !== offer_data[127:0])
             || (s_ivalid[1] && s_idata[255:128] !== offer_data[255:128]))
@@ -781,15 +860,28 @@ module pia_top_tb;
         ingress_took = 1'b1;
         count_ingress(s_ivalid, s_idata);
         offer = 1'b0;
+        egress_quiet = 1'b0;
+      end
+
+      // first beat after a reset, taken at the first edge with ingress_ready high
+      if (first_beat_pending && s_rst && s_ready === 1'b1) begin
+        first_beat_pending = 1'b0;
+        if (!ingress_took)
+          fail("no beat offered and taken at the first edge with ingress_ready high after a reset");
+        else
+          first_beats_taken++;
       end
 
       // reset edges
+      // The old segment is given up at the first edge of a reset, once the
+      // beat offered in that cycle has been checked.
       if (!s_rst) begin
         if (!prev_rst_low) begin
           reset_first_edge = cycle;
-          if (reset_acted) abandon_pending = 1'b1;
+          if (reset_acted && !failed) abandon_segment();
         end
-        egress_quiet_until = cycle + EGRESS_RESET_EDGES + 1;
+        egress_quiet = 1'b1;
+        first_beat_pending = 1'b0;
         reset_acted = 1'b1;
         prev_rst_low = 1'b1;
         ready_wait_active = 1'b0;
@@ -797,6 +889,7 @@ module pia_top_tb;
         if (prev_rst_low) begin
           ready_wait_active = 1'b1;
           ready_wait = 0;
+          first_beat_pending = 1'b1;
         end
         prev_rst_low = 1'b0;
       end
@@ -837,6 +930,18 @@ module pia_top_tb;
   // Inputs change at the falling edge, so the rising edge samples them
   // without a race against the DUT's own registers or clock gates.
   always @(negedge clk) begin
+    // A reset under load is raised in the first cycle in which the ingress
+    // is ready for the offered beat and the egress offers one. egress_ready
+    // is pulled low in that cycle, so that the egress beat is still held.
+    if (reset_state == RESET_LOAD_WAIT && offer && ingress_ready === 1'b1
+        && (egress_valid == 2'b01 || egress_valid == 2'b11)
+        && ((reset_trigger & DURING_UNLOAD) == 0 || unload_under_way())) begin
+      reset_state = RESET_PULSE;
+      pulse_left = reset_pulse - 1;
+      rst_drive = 1'b0;
+      ready_drive = 1'b0;
+      load_pulse = 1'b1;
+    end
     rst_n = rst_drive;
     egress_ready = ready_drive;
     if (offer) begin

@@ -21,9 +21,8 @@ print("\n".join(design["files"] + design["bench"]["files"]))' "$design" > "$list
 fi
 
 # RESET RUN
-# The bench flags ingress_ready that is X or Z at any edge after the first
-# reset edge, and egress_valid from edge 4 of that reset on, so a pass here
-# means they stayed known.
+# The bench flags ingress_ready and egress_valid that are X or Z at any edge
+# after the first reset edge, so a pass here means they stayed known.
 log=$out/reset_stream.log
 status=0
 $sim -f "$list" -v "$cells" --top pia_top_tb +test=reset_stream +period_ns=1 \
