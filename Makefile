@@ -49,7 +49,7 @@ $(TILE_DIR)/synth/$(TILE).v: $(TILE_DIR)/synth.key
 # LAYOUT STAGES
 # Every stage is one run of the router from the checkpoint before it, and leaves a checkpoint of its own.
 TILE_STAGES := 1_floorplan 2_power 3_pins 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place \
-  8_cts 9_global_route 10_detail_route
+  8_cts 9_global_route 10_detail_route 11_eco
 
 script_1_floorplan := flow/tile/floorplan.tcl
 script_2_power := flow/tile/power.tcl
@@ -61,6 +61,7 @@ script_7_detail_place := flow/tile/detail_place.tcl
 script_8_cts := flow/tile/cts.tcl
 script_9_global_route := flow/tile/global_route.tcl
 script_10_detail_route := flow/tile/detail_route.tcl
+script_11_eco := flow/tile/eco.tcl
 
 input_1_floorplan := $(TILE_DIR)/synth/$(TILE).v
 input_2_power := $(TILE_DIR)/1_floorplan.odb
@@ -72,11 +73,13 @@ input_7_detail_place := $(TILE_DIR)/6_scan_stitch.odb
 input_8_cts := $(TILE_DIR)/7_detail_place.odb
 input_9_global_route := $(TILE_DIR)/8_cts.odb
 input_10_detail_route := $(TILE_DIR)/9_global_route.odb
+input_11_eco := $(TILE_DIR)/10_detail_route.odb
 
 # From the clock tree on, the fast corner is loaded for hold, and later stages read the constraints behind the tree.
 corners_8_cts := PNR_FAST_LIBS="$(PNR_FAST_LIBS)"
 corners_9_global_route := PNR_FAST_LIBS="$(PNR_FAST_LIBS)" CLOCK_TREE_BUILT=1
 corners_10_detail_route := PNR_FAST_LIBS="$(PNR_FAST_LIBS)" CLOCK_TREE_BUILT=1
+corners_11_eco := PNR_FAST_LIBS="$(PNR_FAST_LIBS)" CLOCK_TREE_BUILT=1
 
 stage_name = $(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1))
 
@@ -101,7 +104,7 @@ $(foreach stage,$(TILE_STAGES),$(eval $(call tile_stage,$(stage))))
 
 # TARGETS
 .PHONY: tile-synth tile-floorplan tile-power tile-pins tile-scan-swap tile-global-place tile-scan-stitch tile-place \
-  tile-cts tile-global-route tile-route
+  tile-cts tile-global-route tile-route tile-eco
 tile-synth: $(TILE_DIR)/synth/$(TILE).v
 tile-floorplan: $(TILE_DIR)/1_floorplan.odb
 tile-power: $(TILE_DIR)/2_power.odb
@@ -113,11 +116,12 @@ tile-place: $(TILE_DIR)/7_detail_place.odb
 tile-cts: $(TILE_DIR)/8_cts.odb
 tile-global-route: $(TILE_DIR)/9_global_route.odb
 tile-route: $(TILE_DIR)/10_detail_route.odb
+tile-eco: $(TILE_DIR)/11_eco.odb
 
 # VIEWS FOR THE TOP
 # All from the routed tile. Each corner's Liberty and SPEF come from a session of their own with that corner alone
 # loaded, since a session with several gives every view the slow clock-to-output.
-TILE_ROUTED := $(TILE_DIR)/10_detail_route.odb
+TILE_ROUTED := $(TILE_DIR)/11_eco.odb
 TILE_VIEWS := $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/$(TILE).v $(TILE_DIR)/$(TILE).gds \
   $(foreach corner,SS TT FF,$(TILE_DIR)/$(TILE)_$(corner).lib)
 view_libs_SS := $(PNR_LIBS)
@@ -157,8 +161,8 @@ $(foreach corner,SS TT FF,$(eval $(call tile_view,$(corner))))
 $(eval $(call content_key,$(TILE_DIR)/gds.key,$(TILE_ROUTED) flow/gds.py tools/tools.mk,$(TILE) gds))
 
 $(TILE_DIR)/$(TILE).gds: $(TILE_DIR)/gds.key
-	@echo "$(TILE) layout: flow/gds.py on $(TILE_DIR)/10_detail_route.def"
-	@$(PYTHON_EXE) flow/gds.py --def $(TILE_DIR)/10_detail_route.def --tech $(KLAYOUT_TECH) \
+	@echo "$(TILE) layout: flow/gds.py on $(TILE_DIR)/11_eco.def"
+	@$(PYTHON_EXE) flow/gds.py --def $(TILE_DIR)/11_eco.def --tech $(KLAYOUT_TECH) \
 	$(foreach lef,$(TECH_LEF) $(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
 	--out $@ > $(TILE_DIR)/logs/gds.log 2>&1 || { tail -20 $(TILE_DIR)/logs/gds.log; exit 1; }
 	@tail -1 $(TILE_DIR)/logs/gds.log
@@ -234,7 +238,7 @@ tile-picture: $(TILE_DIR)/7_detail_place.odb
 .PHONY: tile-routed-picture
 tile-routed-picture: $(TILE_ROUTED)
 	@mkdir -p doc/pictures
-	@PICTURE_DEF=$(TILE_DIR)/10_detail_route.def PICTURE_PNG=doc/pictures/pia_tile_routed.png PICTURE_RESOLUTION=0.15 \
+	@PICTURE_DEF=$(TILE_DIR)/11_eco.def PICTURE_PNG=doc/pictures/pia_tile_routed.png PICTURE_RESOLUTION=0.15 \
 	EXTRA_LEFS= $(call PICTURE,$(TILE_DIR)/)
 	@echo "doc/pictures/pia_tile_routed.png"
 
@@ -249,7 +253,7 @@ CHECK_TOP_BUILD ?= build/pia_top
 CHECK_TOP_SIGNOFF ?= build/signoff/pia_top
 CHECK_TILE_NETLIST ?= $(CHECK_TILE_BUILD)/pia_tile.v
 CHECK_TILE_SPEF = $(CHECK_TILE_BUILD)/pia_tile_$(1).spef
-CHECK_TILE_DEF ?= $(CHECK_TILE_BUILD)/10_detail_route.def
+CHECK_TILE_DEF ?= $(CHECK_TILE_BUILD)/11_eco.def
 CHECK_TILE_LEF ?= $(CHECK_TILE_BUILD)/pia_tile.lef
 CHECK_TOP_NETLIST ?= $(CHECK_TOP_SIGNOFF)/layout/final.v
 CHECK_TOP_SPEF = $(CHECK_TOP_SIGNOFF)/parasitics/$(1).spef

@@ -3,7 +3,7 @@ design = "designs/pia_tile.json"
 
 [files]
 synth = "build/pia_tile/synth/pia_tile.v"
-def = "build/pia_tile/10_detail_route.def"
+def = "build/pia_tile/11_eco.def"
 gds = "build/pia_tile/pia_tile.gds"
 
 [[mode]]

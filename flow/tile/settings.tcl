@@ -53,3 +53,8 @@ set input_hold_margin 10        ;# ps more on input paths, for the skew between 
 # ROUTING
 set route_layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# each flavour fills rows of its own implant
+
+# ECO
+# Hold after routing is repaired on extracted wires, against the sign-off constraints without the neighbours' margin.
+set eco_hold_margin 3           ;# ps at FF
+set eco_setup_margin 0          ;# ps at SS; a hold buffer goes only where setup keeps this
