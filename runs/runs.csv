@@ -33,3 +33,5 @@ run,last_stage,wns_ps,tns_ps,cells,cell_area_um2,utilization,slvt_share,change,h
 032,signoff,2.0,0.0,27876,4738.6,0.635,0.103,tile: whole sign-off SIGNOFF PASS (27 checks); hold at FF +4.1 ps; IR 0.30%,4.1,,0
 033,own_checks,,,497625,,,0.098,own checks on both routed levels: flat timing, pin offsets, SLVT share, utilization and scan shift all pass; skew 74.3 ps at SS,20.7,,
 034,signoff,88.2,0.0,51609,7371.1,,0.057,top: whole sign-off; all design checks pass (DRC, LVS, slack, gatesim, IR 0.78%, levels); FAIL on a stale pending row and no recorded figures,3.0,,0
+035,simulation,,,,,,,"local-sum entries per tile 4 to 8: pairs per cycle with two matches per tile 9.85 to 16.00, one match 5.33 to 8.00",,,
+036,signoff,0.25,0.0,28980,4934.7,0.629,0.098,"tile: eight local-sum entries, die 90.72 um, ECO stage for hold; whole sign-off SIGNOFF PASS (26 checks), setup at SS +0.25 ps",1.77,,0
