@@ -345,6 +345,10 @@ Tile:
   that needs a core of 7,356 um\ :sup:`2`, or 85.8 um square. With 1.08 um
   margins the die side rounds to 88.56 um (41 x 2.16 um), and the measured
   utilization after the swap is 57.2% (run 012).
+- With eight local-sum entries the tile has 4,004.5 um\ :sup:`2` of cells
+  from synthesis and 4,483.3 um\ :sup:`2` after the swap. The same rule then
+  gives a core of 88.56 um and a die side of 90.72 um (42 x 2.16 um), at
+  57.2% after the swap (run 036).
 - Data flows west to east. Lane pins are on M4, each west input at the same
   height as the east output that faces it, so a tile's east pin meets its
   neighbour's west pin in one straight wire. ``clk``, ``scan_en`` and the
@@ -359,8 +363,9 @@ Tile:
 Top:
 
 - The tile pitch is the least multiple of 8.64 um that leaves a channel:
-  95.04 um for the 88.56 um tile, so channels are 6.48 um wide, under the
-  10 um limit. All tiles sit in one orientation.
+  95.04 um for the 90.72 um tile, so channels are 4.32 um wide, under the
+  10 um limit (6.48 um with the first tile of 88.56 um). All tiles sit in
+  one orientation.
 - Channels hold routing and clock buffers only. Over the tiles the top routes
   only on M7, which runs north to south, so nets that cross the array from
   west to east travel through the south strip, where they can be buffered and
@@ -384,10 +389,14 @@ Clock, reset and test
 - One clock ``clk`` and one tree per level. The tile's tree is built with a
   bounded skew from strong buffers, which keeps its insertion near 160 ps at
   SS. The top drives the tiles' ``clk`` pins through an H-tree of its own
-  along the channels, rooted where the middle channels cross, with a driver
-  beside each tile's pin (36 ps between near and far columns at SS), and the
-  tree builder balances the strip registers against it, the tiles'
-  insertion included (run 024). Skew across every register
+  along the channels, with a driver beside each tile's pin, and the tree
+  builder balances the strip registers against it, the tiles' insertion
+  included (run 024). The clock pins sit on the tiles' west edges, so the
+  tree's root and branch points lie halfway between the drivers of columns
+  0 and 3, 0 and 1, and 2 and 3, on the row channels, and every way from the
+  root to a pin has the same length. A first tree with its branch points at
+  the channel crossings left 66 ps at FF between the drivers of columns 1
+  and 2 and missed hold between those tiles by 11.5 ps (run 037). Skew across every register
   of the array is held within 100 ps by our own flat-timing script.
 - ``rst_n`` is registered in the west strip, stretched to at least eight
   cycles and carried along each row through one register in every tile. The

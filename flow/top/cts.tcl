@@ -14,11 +14,12 @@ foreach blockage [$block getBlockages] {
 }
 
 # TILE CLOCK BRANCHES
-# The tiles' clock pins get an H-tree of their own along the channels: a root where the middle channels cross,
-# a branch to the crossings west and east of it, one north and one south from each of these, and from there a
-# driver beside each of the four nearest tiles' pins. Every way from the root is then alike but for the run west
-# to the pins of columns 0 and 2. The tree builder keeps the branches as they are and balances the registers of
-# the strips against them, tiles' insertion delays included.
+# The tiles' clock pins get an H-tree of their own along the channels: a root on the middle row channel, halfway
+# between the drivers of columns 0 and 3, a branch west and east to the points halfway between the drivers of
+# columns 0 and 1 and of columns 2 and 3, one north and one south from each of these, and from there a driver beside
+# each of the four nearest tiles' pins. The clock pins sit on the tiles' west edges, so these points lie over the
+# tiles, on the row channels, and every way from the root to a pin has the same length. The tree builder keeps the
+# branches as they are and balances the registers of the strips against them, tiles' insertion delays included.
 proc um {value} {
   expr {$value / double($::dbu)}
 }
@@ -101,12 +102,15 @@ proc branch_net {driver name loads} {
 
 set db [ord::get_db]
 set clock_net [[$block findBTerm [lindex $scan_clock 0]] getNet]
-set middle_x [column_channel 2]
+proc driver_x {column} {
+  expr {[um [[[dict get $::tile_pins 0 $column] getBBox] xMin]] - $::channel / 2}
+}
+set middle_x [expr {([driver_x 0] + [driver_x 3]) / 2}]
 set middle_y [row_channel 1]
 set root [branch_cell $tile_clock_cell tile_clock_root $middle_x $middle_y]
 set crossings {}
 foreach side {west east} column {1 3} {
-  set x [column_channel $column]
+  set x [expr {([driver_x [expr {$column - 1}]] + [driver_x $column]) / 2}]
   set crossing [branch_cell $tile_clock_cell tile_clock_$side $x $middle_y]
   set quarters {}
   foreach half {north south} row {0 2} {
