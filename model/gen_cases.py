@@ -365,8 +365,51 @@ def gen_stalls():
             case.records(case.table())
             case.record(standard_config(127, spread))
         case.record(case.batch_end())
+    held_egress(case, centers, spread)
     case.end()
     return case
+
+
+def held_egress(case, centers, spread):
+    """Egress held low for hundreds of cycles under full ingress traffic.
+
+    Two atoms a beat with no gaps, rows in turn, each atom matching two,
+    then all five, then one slot of every tile of its row. While the egress
+    is held, every join stops with its local-sum entries taken, and matched
+    atoms keep arriving behind it until the ingress stops taking beats.
+    """
+    case.knob(KNOB_EGRESS_MODE, EGRESS_ALWAYS)
+    case.knob(KNOB_GAP_PCT, 0)
+    case.drain()
+    case.record(standard_config(127, spread))
+    # A tile issues an atom's first pair only with a local-sum entry free.
+    # With one pair an atom, each pair is its atom's first and last, so only
+    # the one-slot batch fills all eight entries while the join waits.
+    # Egress hold lengths by the atom of the batch they start at
+    plans = [(2, 640, {240: 300, 480: 400}),
+             (NUM_RESIDENTS, 480, {16: 500, 320: 300}),
+             (1, 640, {40: 400, 320: 300})]
+    for live, count, holds in plans:
+        # Live slots rotate from tile to tile, the others load as type 0.
+        for row in range(NUM_ROWS):
+            for col in range(NUM_COLS):
+                for slot in range(NUM_RESIDENTS):
+                    type_ = 0 if (slot - row - col) % NUM_RESIDENTS >= live else None
+                    case.record(case.resident(row, col, slot,
+                                              *case.near(centers[row], spread),
+                                              type_=type_))
+        case.flush()
+        for index in range(count):
+            if index in holds:
+                case.knob(KNOB_EGRESS_HOLD, holds[index])
+            row = index % NUM_ROWS
+            case.record(case.atom(row, *case.near(centers[row], spread)))
+        case.record(case.batch_end())
+        case.flush()
+        batch = case.model.segments[-1][-2]
+        assert all(matched == live * NUM_COLS for row in batch.atom_forces
+                   for _, matched in row)
+        case.drain()
 
 
 def gen_onerow():
