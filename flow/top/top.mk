@@ -18,6 +18,7 @@ TILE_VIEWS_SUM := $(shell cat $(TILE_LEF) $(TILE_LIB) 2>/dev/null | sha256sum | 
 .PHONY: top-tile-views
 top-tile-views:
 	@test -f $(TILE_LEF) || { echo "no tile abstract at $(TILE_LEF): build the tile's views first"; exit 1; }
+	@test -n "$(TILE_LIB)" || { echo "no tile timing view when this make started: build the tile's views first, then the top in a make of its own"; exit 1; }
 
 # SYNTHESIS
 $(eval $(call content_key,$(TOP_DIR)/synth.key,$(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SCRIPT) tools/tools.mk,pia_top $(TILE_LIB) $(TILE_VIEWS_SUM)))
