@@ -129,7 +129,9 @@ view_libs_TT := $(PNR_TYPICAL_LIBS)
 view_libs_FF := $(PNR_FAST_LIBS)
 
 .PHONY: tile-views tile-abstract tile-gds
+# The top reads the tile's views when its make starts, so it builds in a make of its own once they exist.
 all: tile-views
+	@$(MAKE) --no-print-directory top-views
 tile-views: $(TILE_VIEWS)
 tile-abstract: $(TILE_DIR)/$(TILE).lef
 tile-gds: $(TILE_DIR)/$(TILE).gds

@@ -149,7 +149,6 @@ TOP_ROUTED := $(TOP_DIR)/10_detail_route.odb
 TOP_VIEWS := $(TOP_DIR)/pia_top.lef $(TOP_DIR)/pia_top.v $(foreach corner,SS TT FF,$(TOP_DIR)/pia_top_$(corner).lib)
 
 .PHONY: top-views
-all: top-views
 top-views: $(TOP_VIEWS) $(TOP_DIR)/pia_top.gds
 
 $(eval $(call content_key,$(TOP_DIR)/abstract.key,$(TOP_ROUTED) flow/top/abstract.tcl flow/stage.tcl $(TOP_SETTINGS) $(TOP_SDC) tools/tools.mk,pia_top abstract))
