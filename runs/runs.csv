@@ -35,3 +35,4 @@ run,last_stage,wns_ps,tns_ps,cells,cell_area_um2,utilization,slvt_share,change,h
 034,signoff,88.2,0.0,51609,7371.1,,0.057,top: whole sign-off; all design checks pass (DRC, LVS, slack, gatesim, IR 0.78%, levels); FAIL on a stale pending row and no recorded figures,3.0,,0
 035,simulation,,,,,,,"local-sum entries per tile 4 to 8: pairs per cycle with two matches per tile 9.85 to 16.00, one match 5.33 to 8.00",,,
 036,signoff,0.25,0.0,28980,4934.7,0.629,0.098,"tile: eight local-sum entries, die 90.72 um, ECO stage for hold; whole sign-off SIGNOFF PASS (26 checks), setup at SS +0.25 ps",1.77,,0
+037,top_slack,42.6,0.0,48980,7158.6,,0.060,"top on the new tile: reset pin level with the egress band; balanced H-tree to the tiles (hold at FF -11.5 to +6.9 ps); flat timing neighbour hold +13.5 ps",6.9,,0
