@@ -36,3 +36,5 @@ run,last_stage,wns_ps,tns_ps,cells,cell_area_um2,utilization,slvt_share,change,h
 035,simulation,,,,,,,"local-sum entries per tile 4 to 8: pairs per cycle with two matches per tile 9.85 to 16.00, one match 5.33 to 8.00",,,
 036,signoff,0.25,0.0,28980,4934.7,0.629,0.098,"tile: eight local-sum entries, die 90.72 um, ECO stage for hold; whole sign-off SIGNOFF PASS (26 checks), setup at SS +0.25 ps",1.77,,0
 037,top_slack,42.6,0.0,48980,7158.6,,0.060,"top on the new tile: reset pin level with the egress band; balanced H-tree to the tiles (hold at FF -11.5 to +6.9 ps); flat timing neighbour hold +13.5 ps",6.9,,0
+038,signoff,53.8,0.0,51201,7322.3,,0.072,"top: whole sign-off with --record, SIGNOFF PASS (29 checks); IR 0.73%; tile mutants alone 30 of 30",2.1,,0
+039,own_checks,,,,,,0.072,"own checks on both final layouts: flat timing neighbour setup +260.2 ps and hold +12.0 ps, skew 80.6 ps at SS; pins, SLVT, utilization and scan shift pass",12.0,,

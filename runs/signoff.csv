@@ -13,3 +13,17 @@ pia_tile,setup_slack_ns,0.000252
 pia_tile,synth_cells,24290
 pia_tile,timed_endpoints,27196
 pia_tile,wire_length_um,146839
+pia_top,bench_latency_cycles,28
+pia_top,bench_pairs_per_cycle,16
+pia_top,cell_area_um2,7322.28
+pia_top,core_area_um2,158761
+pia_top,die_area_um2,163109
+pia_top,excepted_endpoints,20
+pia_top,exceptions,3
+pia_top,hold_slack_ns,0.002062
+pia_top,period_ns,1
+pia_top,power_mw,175.603
+pia_top,setup_slack_ns,0.053783
+pia_top,synth_cells,21558
+pia_top,timed_endpoints,47234
+pia_top,wire_length_um,498598

@@ -11,57 +11,65 @@ its west, east and south strips.
 
 ![Routed tile](doc/pictures/pia_tile_routed.png)
 
-*The routed tile, 88.56 um square (run 031). Lanes enter on the west edge and
+*The routed tile, 90.72 um square (run 036). Lanes enter on the west edge and
 leave on the east edge on M4; the column bus and unload command cross north
 to south on M5. The placed top is in doc/pictures/pia_top_placed.png.*
 
 ## Status
 
-The RTL is frozen (see below). The tile is signed off: its whole sign-off
-run gives SIGNOFF PASS (run 032). The top is not signed off yet. Its whole
-sign-off run (run 034) passes every check that judges the design, DRC, LVS,
-slack, gate-level simulation, IR drop and levels among them, but ends in
-SIGNOFF FAIL on bookkeeping: a pending row left from an unfinished DRC run,
-and no recorded top figures in runs/signoff.csv. The next whole run of the
-top, with --record, is the open step.
+Both levels are signed off. The tile's whole sign-off run gives SIGNOFF PASS
+(run 036, layout of commit 00c4f72), and so does the top's (run 038, layout
+of commit e5716f4). Both ran with --record, so runs/signoff.csv holds the
+figures of both, and signoff/pending is empty. The project's own checks pass
+on both final layouts (run 039).
 
-Figures name the run in runs/ that made them (runs/runs.csv and the
-records beside it); bench, coverage and mutant figures come from the
-sign-off runs of run 032 and run 034.
+A second review of the plan raised four cases (doc/design_review.rst, items
+9 to 12). Two needed RTL changes after the freeze: eight local-sum entries
+per tile, so that a row keeps one atom every two cycles with two matches per
+tile (the array gave 9.85 pairs per cycle with four), and the egress valid
+bits on `rst_n` straight from the pin, so that the egress offers nothing
+after an edge that samples it low. Both levels were rebuilt from RTL. The
+tile grew one step of the grid, to 90.72 um, and the top keeps its pitch and
+die with narrower channels.
+
+Figures name the run in runs/ that made them (runs/runs.csv and the records
+beside it). Bench, coverage and mutant figures come from the sign-off runs
+036 and 038.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| pairs per cycle, sustained workload | at least 15.9 | 16.00 | bench `workload` |
+| pairs per cycle, every slot and exactly two slots per tile | at least 15.9 | 16.00 and 16.00 (one slot: 8.00, floor 7.95) | bench `workload` |
 | latency, ingress to egress | at most 28 cycles | 28 (unmatched atoms 13) | bench `latency` |
 | bench runs on the RTL | all | 12 of 12 | sign-off `bench` |
-| coverage, lines and branches | 90% | 100% | sign-off `coverage` |
-| mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | sign-off `mutants` |
-| tile cells, first synthesis | planned 26,000 | 23,127 (N = 5) | run 011 |
-| top cells, tiles excluded, synthesis | planned 14,000, ceiling 28,000 | 21,679 | run 020 |
-| tile setup at SS, hold at FF, 5% OCV | met | +2.0 ps, +4.1 ps | run 032 |
-| top setup at SS, hold at SS and FF | met | +88.2 ps, +3.0 ps | run 034 |
-| tile clock skew, clock slew at TT | 30 ps at ports, 60 ps | 17.9 ps, 31.3 ps | run 032 |
-| skew across the array | at most 100 ps | 74.3 ps at SS, 45.9 ps at FF | own check `flat-timing` |
-| neighbour-path slacks | met | worst setup +353.5 ps, worst hold +20.7 ps at FF | own check `flat-timing` |
-| static IR drop | 1.0% tile, 2.0% top | tile 0.30%, top 0.65% VDD and 0.78% VSS | run 032, run 034 |
-| SLVT share | at most 35% | tile 10.3%, top 5.7% | own check `vt-share` |
-| tile utilization after scan swap | 58% | 57.7% | own check `utilization`, run 033 |
-| tile side, pitch, channels | 2.16 um grid, 8.64 um grid, at most 10 um | 88.56 um, 95.04 um, 6.48 um | own check `pin-offsets` |
-| facing pin offset | 0 | 0.000 um on 4,464 pairs | own check `pin-offsets` |
-| scan shift through every chain | all | 4 of 4 tile, 20 of 20 top | own check `scan-shift` |
-| DRC, LVS | clean | both levels clean | run 032, run 034 |
+| coverage, lines and branches | 90% | 100%, 100% | sign-off `coverage` |
+| mutants caught | 85% of all, 70% of control | tile 30 of 30 and 18 of 20 (run 038), top 30 of 30 and 18 of 20 | sign-off `mutants` |
+| tile cells, synthesis | planned 26,000 | 24,290 (N = 5, eight local-sum entries) | run 036 |
+| top cells, tiles excluded, synthesis | planned 14,000, ceiling 28,000 | 21,558 | run 038 |
+| tile setup at SS, hold at FF, 5% OCV | met | +0.25 ps, +1.77 ps | run 036 |
+| top setup at SS, hold at FF | met | +53.8 ps, +2.1 ps | run 038 |
+| tile port skew, clock slew at TT | 50 ps, 60 ps | 6.3 ps, 32.8 ps | run 036 |
+| skew across the array | at most 100 ps | 80.6 ps at SS, 54.2 ps at FF | own check `flat-timing`, run 039 |
+| neighbour-path slacks | met | worst setup +260.2 ps, worst hold +12.0 ps at FF | own check `flat-timing`, run 039 |
+| static IR drop | 1.0% tile, 2.0% top | tile 0.29%, top 0.61% VDD and 0.73% VSS | run 036, run 038 |
+| SLVT share | at most 35% | tile 9.8%, top 7.2% | own check `vt-share`, run 039 |
+| tile utilization after scan swap | 58% | 57.2% (62.9% routed) | own check `utilization`, run 039 |
+| tile side, pitch, channels | 2.16 um grid, 8.64 um grid, at most 10 um | 90.72 um, 95.04 um, 4.32 um | own check `pin-offsets`, run 039 |
+| facing pin offset | 0 | 0.000 um on 4,464 pairs | own check `pin-offsets`, run 039 |
+| scan shift through every chain | all | 4 of 4 tile, 20 of 20 top | own check `scan-shift`, run 039 |
+| DRC, LVS | clean | both levels clean | run 036, run 038 |
 
 ## RTL freeze
 
-The RTL is frozen as of this landing. A later RTL change needs a reason from
-a report, a review or a failing test, named in its commit. The outlines at
-freeze:
+The RTL was frozen at the first landing. Changes since then name their
+reason in the commit: the local-sum depth (commit e89e53f, run 035) and the
+egress reset (commit b06aeae), both from the second review. The outlines
+now:
 
 | item | value |
 |---|---|
-| tile cell area after the scan swap | 4,308.5 um2 (3,857.9 um2 from synthesis, 23,576 cells) |
-| tile side at 58% on the 2.16 um grid | 88.56 um, core 86.40 um with 1.08 um margins |
-| tile pitch on the 8.64 um grid | 95.04 um, channels 6.48 um |
+| tile cell area after the scan swap | 4,483.3 um2 (4,004.5 um2 from synthesis, 24,290 cells) |
+| tile side at 58% on the 2.16 um grid | 90.72 um, core 88.56 um with 1.08 um margins (88.56 um at freeze) |
+| tile pitch on the 8.64 um grid | 95.04 um, channels 4.32 um (6.48 um at freeze) |
 | top die | 408.24 x 395.28 um, west, east and south strips 15.12 um |
 
 ## Using it
@@ -69,7 +77,7 @@ freeze:
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: model and unit tests, the four-state reset run, the function checks of both levels (bench, coverage, mutants) with the sign-off command, the tile through global placement with its checks, equivalence and early sign-off, and the top's synthesis with its early sign-off |
-| `make` | the tile's hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF |
+| `make` | the hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF; the top in a make of its own once the tile's views exist |
 | `make top-gds` | the top from RTL to the merged GDS, on the tile's views |
 | `make signoff` | both levels from the checkout to GDS, the sign-off command on each, then the own checks |
 | `make own-checks` | flat timing, pin offsets and channels, SLVT share, utilization and the scan shift |
@@ -82,37 +90,44 @@ they run. `build/` is the work area.
 
 ## Open items
 
-- The top's whole sign-off must run once more with --record (runs/034).
-- Hold repair in the top added about 15,000 buffers, because the strips'
-  gated and ungated registers spread 181 ps in clock arrival (run 024). The
-  top holds 51,609 placed cells against 21,679 from synthesis; a tree that
+- Timing margins are thin at both levels: the tile meets setup at SS by
+  0.25 ps and hold at FF by 1.77 ps after its ECO stage (run 036), and the
+  top meets hold at FF by 2.1 ps (run 038). The tile's inputs keep 1.8 ps of
+  hold rather than the 10 ps that the flow aims at for the skew between
+  neighbour tiles, so the top's balanced tree to the tiles carries that
+  margin now (run 037).
+- Hold repair in the top adds about 13,700 buffers (13,655 on the layout of
+  run 037: 5,921 in chains, 3,858 ahead of west-strip registers, 2,225 of
+  the south strip's and 1,575 of the east strip's), because the strips'
+  gated and ungated registers spread in clock arrival (run 024). The top
+  holds 51,201 placed cells against 21,558 from synthesis; a tree that
   balances the strips' gated branches would remove most of them.
-- The top's synthesized logic, 21,679 cells, is over the planned 14,000
-  (the ceiling is 28,000); the row FIFOs alone are 4,096 flops. The whole
-  array holds 497,625 placed cells against about 430,000 planned.
-- The tile keeps 10 ps of extra hold margin on its inputs, not the 25 ps of
-  the plan; flat timing finds at least 20.7 ps of hold on every neighbour
-  path (run 033). Setup at SS in the tile has 2.0 ps to spare.
-- The top's Liberty views are written from its SDC with the input driver in
-  place, so their input arcs include it; the tile's views leave it out.
-- Two mutants survive: the pair pipeline's slot register in one tile, which
+- The top's synthesized logic, 21,558 cells, is over the planned 14,000
+  (the ceiling is 28,000); the row FIFOs alone are 4,096 flops.
+- Mutants that survive: in the tile's run, the stuck column-0 term of the
+  west force valid, which the top holds at zero by tying column 0's west
+  force pins, and the reservation test of the first pair, which the stalls
+  run now catches (its one-match batch overflows the sum FIFO of such a
+  design at cycle 7166) but which the tile's recorded run predates; in the
+  top's run, the pair pipeline's slot register reset in one tile, which
   changes nothing at the ports in any run and is likely equivalent, and the
-  unload sequencer's issued-all flag, which delays the BATCH_END record by one
-  cycle; the interface gives no bound on unload timing that a test could hold.
+  unload sequencer's issued-all flag, which delays the BATCH_END record by
+  one cycle, a timing that the interface does not bound.
 - DRC reads a sample of windows, as the sign-off command does for large dies
-  (36 of 81 in the tile); LVS traces metal to pins and extracts no devices,
+  (36 of 100 in the tile); LVS traces metal to pins and extracts no devices,
   since the kit has no LVS deck; the kit has no antenna rules.
 - CI synthesizes the top but does not place it, since its layout needs the
   routed tile's views; `make ci-top` runs the top's placement checks outside
   CI.
-- `make signoff` has not yet been run from a clean checkout in one go; the
-  figures here come from stages built one after another in this build
-  folder, each restarted only when its inputs' content changed.
+- `make signoff` has not been run in one go from an empty build folder.
+  A fresh clone built the tile's views and then the top's views into an
+  empty folder; its tile DEF, LEF and SS Liberty and its top DEF are byte for
+  byte those that the sign-off runs read.
 
 ## Documents
 
 - doc/interface.rst: ports, records, arithmetic, order rules, reset, latency.
 - doc/plan.rst: the implementation plan, stage map, tile ports, floorplan and clocking.
-- doc/design_review.rst: the review's findings and the runs that cover them.
+- doc/design_review.rst: the findings of both reviews and the runs that cover them.
 - runs/: the table of runs and a record of each run that decided something.
 - signoff/pending: every check that has not passed yet, with its figure.
