@@ -104,17 +104,16 @@ they run. `build/` is the work area.
   balances the strips' gated branches would remove most of them.
 - The top's synthesized logic, 21,558 cells, is over the planned 14,000
   (the ceiling is 28,000); the row FIFOs alone are 4,096 flops.
-- Mutants that survive: in the tile's run, the stuck column-0 term of the
-  west force valid, which the top holds at zero by tying column 0's west
-  force pins, and the reservation test of the first pair, which the stalls
-  run now catches (its one-match batch overflows the sum FIFO of such a
-  design at cycle 7166) but which the tile's recorded run predates; in the
-  top's run, the pair pipeline's slot register reset in one tile, which
-  changes nothing at the ports in any run and is likely equivalent, and the
-  unload sequencer's issued-all flag, which delays the BATCH_END record by
-  one cycle, a timing that the interface does not bound.
+- Mutants that survive: the tile's stuck column-0 term of the west force
+  valid, which the top holds at zero by tying column 0's west force pins;
+  the pair pipeline's slot register reset in one tile, which changes
+  nothing at the ports in any run and is likely equivalent; and the unload
+  sequencer's issued-all flag, which delays the BATCH_END record by one
+  cycle, a timing that the interface does not bound. The reservation test
+  of a tile's first pair survived the tile's recorded run (036); the stalls
+  run now catches it, as the tile's mutation check alone showed (run 038).
 - DRC reads a sample of windows, as the sign-off command does for large dies
-  (36 of 100 in the tile); LVS traces metal to pins and extracts no devices,
+  (36 of 100 windows in the tile, 336 of 1,680 in the top); LVS traces metal to pins and extracts no devices,
   since the kit has no LVS deck; the kit has no antenna rules.
 - CI synthesizes the top but does not place it, since its layout needs the
   routed tile's views; `make ci-top` runs the top's placement checks outside
