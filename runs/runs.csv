@@ -38,3 +38,4 @@ run,last_stage,wns_ps,tns_ps,cells,cell_area_um2,utilization,slvt_share,change,h
 037,top_slack,42.6,0.0,48980,7158.6,,0.060,"top on the new tile: reset pin level with the egress band; balanced H-tree to the tiles (hold at FF -11.5 to +6.9 ps); flat timing neighbour hold +13.5 ps",6.9,,0
 038,signoff,53.8,0.0,51201,7322.3,,0.072,"top: whole sign-off with --record, SIGNOFF PASS (29 checks); IR 0.73%; tile mutants alone 30 of 30",2.1,,0
 039,own_checks,,,,,,0.072,"own checks on both final layouts: flat timing neighbour setup +260.2 ps and hold +12.0 ps, skew 80.6 ps at SS; pins, SLVT, utilization and scan shift pass",12.0,,
+040,signoff,,,,,,,"make signoff from a fresh clone into an empty build folder: both levels SIGNOFF PASS with record matching runs 036 and 038, own checks 5 of 5; 1 h 26 min",,,

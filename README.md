@@ -21,7 +21,8 @@ Both levels are signed off. The tile's whole sign-off run gives SIGNOFF PASS
 (run 036, layout of commit 00c4f72), and so does the top's (run 038, layout
 of commit e5716f4). Both ran with --record, so runs/signoff.csv holds the
 figures of both, and signoff/pending is empty. The project's own checks pass
-on both final layouts (run 039).
+on both final layouts (run 039). `make signoff` in a fresh clone, from an
+empty build folder, repeats all of it with the same figures (run 040).
 
 A second review of the plan raised four cases (doc/design_review.rst, items
 9 to 12). Two needed RTL changes after the freeze: eight local-sum entries
@@ -118,10 +119,6 @@ they run. `build/` is the work area.
 - CI synthesizes the top but does not place it, since its layout needs the
   routed tile's views; `make ci-top` runs the top's placement checks outside
   CI.
-- `make signoff` has not been run in one go from an empty build folder.
-  A fresh clone built the tile's views and then the top's views into an
-  empty folder; its tile DEF, LEF and SS Liberty and its top DEF are byte for
-  byte those that the sign-off runs read.
 
 ## Documents
 
