@@ -20,3 +20,8 @@ top_supply_layer = "M6"
 
 [limits]
 ir_drop_pct = 1.0              # the tile's share of the 3% rail budget
+
+# Outline fixed at RTL freeze: a 90.72 um square tile, 58% utilization after the scan swap
+[[goal]]
+figure = "die_area_um2"
+max = 8230.2

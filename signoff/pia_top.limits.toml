@@ -52,3 +52,8 @@ min = 15.9
 [[goal]]
 figure = "bench_latency_cycles"
 max = 28
+
+# Outline fixed at RTL freeze: tiles at a 95.04 um pitch with the west, east and south strips
+[[goal]]
+figure = "die_area_um2"
+max = 163110
