@@ -9,9 +9,20 @@ proc keep_tile_branches_high {} {
   }
 }
 
+# The router's own cures for crosstalk buffer every net into or over a tile for sharper edges. No limit of the
+# sign-off asks for them, and at the global route they took 8,512 buffers, so they stay off from placement on.
+proc no_noise_cures {} {
+  set_signoff_parts -noise_cures 0
+}
+
+proc before_top_global_place {} {
+  no_noise_cures
+}
+
 # The repair after placement searches longer, as in the tile flow.
 proc before_top_detail_place {} {
   keep_tile_branches_high
+  no_noise_cures
   set_effort high
 }
 
@@ -25,6 +36,7 @@ proc before_top_route_trial {} {
 
 proc before_top_cts {} {
   keep_tile_branches_high
+  no_noise_cures
   set_effort high
 }
 
@@ -32,8 +44,22 @@ proc after_top_cts {} {
   report_failing_paths -format tsv -slack_max 0 -file $::reports/top_cts.failing.tsv
 }
 
+# Clock nets keep to the clock layers, whose resistance the tree's estimates assume. Left to the router, most of
+# their length went to M2 and M3, and the tree's skew at the global route grew past what the estimates had shown.
+proc keep_clock_nets_high {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
+      lappend nets [get_nets [$net getName]]
+    }
+  }
+  set_net_routing -layers $::clock_layers $nets
+}
+
 proc before_top_global_route {} {
   keep_tile_branches_high
+  keep_clock_nets_high
+  no_noise_cures
   set_effort high
 }
 
@@ -43,4 +69,5 @@ proc after_top_global_route {} {
 
 proc before_top_detail_route {} {
   keep_tile_branches_high
+  keep_clock_nets_high
 }
