@@ -66,18 +66,15 @@ module pia_egress_stage (
   end
 
   // CHECKS
-  // The checks wait until this block has been held in reset for eight
-  // cycles, as the stretched reset does. Power-up values that pass down the
-  // reset pipeline are shorter than that.
+  // This stage takes rst_n from the pin, where a reset can be one cycle
+  // long, so the checks start after the first edge that samples it low.
 `ifndef SYNTHESIS
   /* verilator lint_off PROCASSINIT */
   bit reset_seen = 1'b0;
-  int reset_cycles = 0;
   /* verilator lint_on PROCASSINIT */
 
   always @(posedge clk) begin
-    reset_cycles <= (rst_n !== 1'b1) ? reset_cycles + 1 : 0;
-    if (reset_cycles >= 7) begin
+    if (rst_n === 1'b0) begin
       reset_seen <= 1'b1;
     end
   end

@@ -270,4 +270,33 @@ module pia_pair_pipe #(
   assign force_first = first[STAGES];
   assign force_last = last[STAGES];
 
+  // CHECKS
+  // A slot read with force_valid must be one issued with a valid pair, never
+  // what a reset left in an empty stage. The reference line takes only the
+  // pipeline's inputs, so the check starts at the first edge with rst_n low.
+`ifndef SYNTHESIS
+  /* verilator lint_off PROCASSINIT */
+  bit reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  logic [STAGES:1] reference_valid;
+  logic [SLOT_BITS-1:0] reference_slot [1:STAGES];
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    reference_valid <= (rst_n === 1'b1) ? {reference_valid[STAGES-1:1], issue_valid === 1'b1} : '0;
+    reference_slot[1] <= issue_slot;
+    for (int i = 2; i <= STAGES; i++) begin
+      reference_slot[i] <= reference_slot[i-1];
+    end
+  end
+
+  slot_read_when_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) force_valid |-> reference_valid[STAGES] && force_slot == reference_slot[STAGES]);
+`endif
+
 endmodule
