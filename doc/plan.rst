@@ -268,6 +268,14 @@ captures it at the sixth edge.
 The column bus word is ``{slot_valid, tag[15:0], fx, fy, fz}``; the tiles of
 row 0 see zero on their north input.
 
+A tile of column 0 (``tile_col`` = 0) has no sender on its force lane from
+the west, and it ignores ``west_force_valid`` and ``west_force_data``
+whatever they carry. It never pulses ``west_force_credit``,
+and every output of the tile, in every cycle, is what it would be with
+these two pins held low. Each record it sends on ``east_force_*`` carries
+the atom's tag and batch-end flag with the tile's local sum alone. The top
+ties these pins low, but the tile does not rely on it.
+
 Match, queue and result list
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -374,14 +382,96 @@ Top:
   row; the east strip holds the force FIFOs level with their rows and the
   egress stage next to the egress pins; the south strip holds each column's
   command and capture registers at the column's foot and the unload FIFO at
-  its east end. Each strip is 15.12 um wide, which gives a die of 408.24 x
-  395.28 um with a 4.32 um margin north of the array for the ties of the
-  row-0 column-bus inputs (run 025). The strips' logic is kept in boxes by
+  its east end. Each strip is 15.12 um wide. The array spans
+  3 x 95.04 + 90.72 = 375.84 um each way. Across, the die holds a 2.16 um
+  core margin, the west strip, the array, the east strip and another
+  2.16 um margin, 2 x 2.16 + 2 x 15.12 + 375.84 = 410.40 um. Up, it holds
+  the margin, the south strip, the array and a 4.32 um margin north of the
+  array for the ties of the row-0 column-bus inputs,
+  2.16 + 15.12 + 375.84 + 4.32 = 397.44 um. The die is 410.40 x 397.44 um,
+  163,109 um\ :sup:`2`, the outline of the top's recorded figures (run 038). The strips' logic is kept in boxes by
   block, in data-flow order, so that no hop between relays leaves its strip.
 - The top's grid is an M8 and M9 mesh that lands on the tiles' M6 straps
   through M7. Each rail is fed at the node chip's bumps, taken as 16 um pads
   on a 43.2 um grid, with feed points on the M9 straps under each pad.
 - IR drop is shared: 1.0% inside a tile and 2.0% in the top grid.
+
+Size
+----
+
+The plan started from a tile of 26,000 cells and a top of 14,000, tiles
+excluded, about 430,000 for the array. Synthesis gives 24,290 for the tile
+and 21,558 for the top, so the array has 410,198 cells from synthesis. Layout
+adds buffering to both levels, and the routed array holds
+16 x 28,980 + 32,690 = 496,370 placed cells (tile of run 036, top of run
+041).
+
+The top's excess over its plan is logic. Its 9,914 flops are fixed by the
+buffers that the specification needs, and each FIFO entry is read through
+a multiplexer as wide as the entry:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - unit
+     - cells
+     - flops
+     - content
+   * - row FIFOs, four rows
+     - 4,168
+     - 4,136
+     - eight entries of 128 bits and their counts
+   * - row launchers, four rows
+     - 6,402
+     - 532
+     - read multiplexers of the row FIFOs, launch registers, credits
+   * - ingress registers and west strip control
+     - 587
+     - 273
+     - two 128-bit records, ready, reset stretch
+   * - force FIFOs, four rows
+     - 3,117
+     - 1,836
+     - four entries of 113 bits each, read multiplexers
+   * - egress stage and east strip merge
+     - 1,897
+     - 527
+     - egress and skid registers, two-record merge
+   * - unload FIFO
+     - 3,260
+     - 1,835
+     - four entries of four column words
+   * - column capture registers
+     - 476
+     - 476
+     - one word at each column's foot
+   * - unload sequencer
+     - 144
+     - 52
+     - command, capture tracking
+   * - south strip control and relays
+     - 1,501
+     - 247
+     - output register, reset and batch-done relays, ties
+   * - total
+     - 21,558
+     - 9,914
+     -
+
+The row launchers' read multiplexers (6,402 cells) and the FIFO depths
+chosen for the row rate and the unload account for the excess. Synthesis
+counts no buffer: scan flops, port buffers, clock gates and the clock tree
+come later.
+
+In the routed top (run 041) the 32,690 cells are 21,213 kept from synthesis,
+714 rebuilt by timing repair, 6,210 hold buffers, 2,824 buffers and resized
+drivers of timing and electrical repair, 993 clock tree cells, 529 port
+buffers, 119 cells of the scan stitch (enable tree, port buffers, 60 lockup
+latches between clock branches and four at the chain ends) and 88 ties. The
+tile's 28,980 cells (run 036) are 22,497 kept from synthesis, 1,632 rebuilt
+by timing repair, 2,710 hold buffers, 1,177 repair buffers, 687 port
+buffers, 265 clock tree cells and 12 cells of the scan stitch.
 
 Clock, reset and test
 ---------------------

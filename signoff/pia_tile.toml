@@ -6,6 +6,13 @@ synth = "build/pia_tile/synth/pia_tile.v"
 def = "build/pia_tile/11_eco.def"
 gds = "build/pia_tile/pia_tile.gds"
 
+# The tile of column 0 ignores its west force lane (the implementation plan, "Lanes and credits"): two copies, one
+# with the lane held low, must agree at every output in every cycle.
+[[extra_bench]]
+top = "pia_tile_col0_tb"
+files = ["tb/pia_tile_col0_tb.sv"]
+plusargs = ["+row=0 +seed=1", "+row=1 +seed=2", "+row=2 +seed=3", "+row=3 +seed=4"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pia_tile.sdc"]
