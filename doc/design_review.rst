@@ -173,3 +173,88 @@ had been routed, raised four cases. Each was run on the design as it stood.
      - ``reset_stream`` and ``reset_unload``: one-cycle pulses against a
        held egress and an offering ingress, and an access in the first
        cycle after reset.
+
+Third review
+------------
+
+A review of the signed-off design raised four findings against the bench
+and the records, and three mutants that the mutation check of the sign-off
+left alive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 30 24
+
+   * - #
+     - outcome
+     - case
+     - fix
+     - covered by
+   * - 13
+     - failed, fixed
+     - The egress stage's assertions armed only after ``rst_n`` had been
+       sampled low for eight edges, and the bench's power-up reset is six
+       edges long, so in ten of the twelve runs they checked nothing.
+     - The egress stage takes ``rst_n`` from the pin, so its checks now
+       arm after any edge that samples it low. The blocks behind the
+       reset stretch keep their eight-edge arming: their own reset is at
+       least eight edges long, and arming them on one edge fires on
+       credits from neighbours that power up before their reset arrives.
+     - All twelve runs, with the checks live at every edge with ``rst_n``
+       high. A merge that ignores ``space`` fires ``offer_with_space`` in
+       eight runs, swapped lanes fire ``lane_zero_first`` in all twelve.
+   * - 14
+     - held, specified, checked
+     - No run could fail an ``ingress_ready`` that rises while logic
+       behind the ingress is still in reset: the bench's window was
+       counted from the reset's first edge.
+     - The specification gives the edge exactly: counted from the first
+       edge that samples ``rst_n`` high, the first beat can be taken at
+       edge 16 and no earlier.
+     - Every run checks it after every reset, power-up included. A copy
+       that releases the ingress from the end of the stretch fails the
+       reset runs.
+   * - 15
+     - held, specified, checked
+     - The unload's timing was not bounded, so a BATCH_END one cycle late
+       passed every run (the surviving mutant of the unload sequencer's
+       issued-all flag).
+     - The specification gives the unload's pace with ``egress_ready``
+       high: with every slot loaded, 40 beats in five runs of eight and
+       BATCH_END two edges after the last RESIDENT_FORCE beat; in every
+       unload BATCH_END alone in lane 0 and at least two edges after it.
+     - ``batchend``: batches with every slot loaded and one with a single
+       slot, held to the edge; every unload with ``egress_ready`` high is
+       held to the general rules. The model gives the schedule.
+   * - 16
+     - failed, fixed
+     - The README quoted figures that no run record held (tile port skew,
+       clock slew and IR drop of run 036) and a tile mutant score that no
+       recorded tile run gave.
+     - The README quotes only figures that a committed record or
+       ``runs/signoff.csv`` holds, each with its run, and names every
+       survivor of the final mutation runs.
+     - The README's table of targets names the run and commit of each
+       figure.
+
+The mutants that survive:
+
+- The pair pipeline's slot register reset in one tile (the reset write of
+  ``slot[1]`` gated off). The slot registers shift with their valid bits,
+  and the stage that takes the issued slot is written at every edge out of
+  reset, so a value that a reset leaves travels only with its valid bit
+  low. The resident bank reads the slot only with ``force_valid``. The new
+  assertion ``slot_read_when_valid`` holds that in every run, and the
+  four-state runs with the slot registers' reset value X, or with no reset
+  at all, pass all twelve runs with no X at any output. The mutant is
+  equivalent, and no test can catch it.
+- The tile's stuck column-0 term of ``west_force_valid``. With the term
+  stuck, a tile of column 0 fills its west force input buffer, but it never
+  reads it and so never returns a credit. Every output is the same as with
+  the lane held low, which the new tile bench checks cycle by cycle with a
+  random lane. Only the buffer's overflow assertion sees the mutant, and
+  the mutation check runs without assertions. The mutant is equivalent at
+  the tile's ports.
+- The unload sequencer's issued-all flag. It delays BATCH_END from two to
+  three edges after a full last beat, which the ``batchend`` run now
+  catches (item 15).

@@ -434,6 +434,22 @@ next batch. The BATCH_END record is the batch's last egress record whatever
 the egress backpressure and whichever row's atoms came last: no record of
 the batch, of any row, follows it.
 
+With ``egress_ready`` high in every cycle from the one in which the batch's
+last ATOM_FORCE record is first offered to the one in which its BATCH_END
+leaves, the unload keeps this pace:
+
+- With every slot of every tile loaded, the 80 RESIDENT_FORCE records leave
+  two to a beat in 40 beats: five runs of eight beats on consecutive edges,
+  with two edges without a beat after each of the first four runs. If the
+  first RESIDENT_FORCE beat is transferred at edge k, the last is
+  transferred at edge k + 47 and the BATCH_END record at edge k + 49.
+- Whatever is loaded, the BATCH_END record is offered alone in lane 0 of
+  its beat, and at least two edges after the beat that holds the last
+  RESIDENT_FORCE record, so the two never share a beat.
+- The records of one row and slot leave in column order, two to a beat,
+  and never share a beat with another slot's. When that slot is loaded in
+  an odd number of columns, its last beat holds one record, in lane 0.
+
 Order and shared resources
 --------------------------
 
@@ -472,8 +488,10 @@ domain. A pulse of any length, one cycle included, gives a full reset.
 - No ingress transfer takes place at an edge that samples ``rst_n`` low,
   even when ``ingress_ready`` was high in that cycle.
 - ``ingress_ready`` is low in every cycle after an edge that samples
-  ``rst_n`` low. It rises again within 24 cycles after the first edge that
-  samples ``rst_n`` high, once every tile has left reset.
+  ``rst_n`` low. Counting the first edge that samples ``rst_n`` high as
+  edge 1, it stays low through edge 15 and is high from the cycle after
+  edge 15, so the first beat can be transferred at edge 16 and at no
+  earlier edge. By then every tile and strip has left reset.
 - ``egress_valid`` is low in every cycle after an edge that samples
   ``rst_n`` low, and stays low until records of the traffic after the reset
   arrive. A beat offered in a cycle in which ``rst_n`` is low is a complete

@@ -296,6 +296,38 @@ class PiaModel:
         self.segments[-1].append(Batch())
 
 
+# UNLOAD PACE
+
+UNLOAD_RUN_BEATS = 8     # beats on consecutive edges when every slot is loaded
+UNLOAD_RUN_GAP = 2       # edges without a beat between two runs
+BATCH_END_GAP = 2        # edges from the last RESIDENT_FORCE beat to BATCH_END
+
+
+def unload_pace(loaded):
+    """Egress beats of an unload with egress_ready held high.
+
+    loaded: the loaded slots as (row, col, slot) triples, in any order.
+    Returns (beats, edges). Each beat is a tuple of one or two (row, col,
+    slot) triples, lane 0 first, in unload order. When every slot of every
+    tile is loaded, edges holds the transfer edge of each beat and then of
+    the BATCH_END record, counted from the first beat; otherwise it is None.
+    """
+    loaded = set(loaded)
+    beats = []
+    for row in range(NUM_ROWS):
+        for slot in range(NUM_RESIDENTS):
+            places = [(row, col, slot) for col in range(NUM_COLS)
+                      if (row, col, slot) in loaded]
+            beats += [tuple(places[index:index + 2])
+                      for index in range(0, len(places), 2)]
+    if len(loaded) < NUM_ROWS * NUM_COLS * NUM_RESIDENTS:
+        return beats, None
+    edges = [index + index // UNLOAD_RUN_BEATS * UNLOAD_RUN_GAP
+             for index in range(len(beats))]
+    edges.append(edges[-1] + BATCH_END_GAP)
+    return beats, edges
+
+
 def run_stream(stream):
     """Model of a record stream in transfer order, RESET between segments."""
     model = PiaModel()

@@ -4,8 +4,8 @@ module pia_top_tb;
 
   // CASE FILES
   // A stimulus entry is {op[7:0], arg[23:0], data[255:0]} and an expected
-  // entry is {control[7:0], pairs[23:0], record[127:0]}, as gen_cases.py
-  // writes them.
+  // entry is {control[7:0], pairs or beat[23:0], record[127:0]}, as
+  // gen_cases.py writes them.
   localparam int STIM_DEPTH  = 4096;
   localparam int EXP_DEPTH   = 8192;
   localparam int ROW_DEPTH   = 2048;
@@ -25,6 +25,11 @@ module pia_top_tb;
   localparam logic [7:0] EXP_SEGMENT_END    = 8'h04;
   localparam logic [7:0] EXP_END            = 8'hFF;
 
+  // beat field of a RESIDENT_FORCE or BATCH_END entry
+  localparam int BEAT_LANE_1 = 8;   // the record goes in lane 1
+  localparam int BEAT_FULL   = 9;   // its beat holds two records
+  localparam int BEAT_TIMED  = 10;  // bits 7:0 hold its edge from the unload's first beat
+
   localparam int KNOB_GAP_PCT     = 1;
   localparam int KNOB_GAP_MAX     = 2;
   localparam int KNOB_EGRESS_MODE = 3;
@@ -35,6 +40,7 @@ module pia_top_tb;
   localparam int KNOB_PAIRS       = 8;   // floor of the batch's pair rate, in hundredths
   localparam int KNOB_MAX_CYCLES  = 9;
   localparam int KNOB_FIGURE      = 10;
+  localparam int KNOB_PACE        = 11;
 
   localparam int EGRESS_ALWAYS    = 0;
   localparam int EGRESS_RANDOM    = 1;
@@ -54,8 +60,8 @@ module pia_top_tb;
   localparam int RESET_LOAD_WAIT = 4;
 
   localparam int POWER_UP_CYCLES = 5;
-  localparam int READY_LIMIT     = 24;  // cycles from reset release to ingress_ready
-  localparam int RESET_TAKE_EDGES = 3;  // edges after a reset's first that take no beat
+  localparam int RELEASE_EDGES   = 16;  // first edge after a reset that takes a beat
+  localparam int BATCH_END_GAP   = 2;   // least edges from the last RESIDENT_FORCE beat
   localparam int LOAD_WAIT_LIMIT = 2000;
   localparam int MAX_BATCHES     = 128;
   localparam int LATENCY_LIMIT   = 28;
@@ -109,10 +115,11 @@ module pia_top_tb;
   logic [151:0] row_mem [4][ROW_DEPTH];   // {pairs, ATOM_FORCE}
   int           row_head [4];
   int           row_tail [4];
-  logic [127:0] unload_mem [UNLOAD_DEPTH];
+  logic [151:0] unload_mem [UNLOAD_DEPTH];  // {beat, RESIDENT_FORCE}
   int           unload_head = 0;
   int           unload_tail = 0;
   logic [127:0] batch_end_expected = '0;
+  logic [23:0]  batch_end_beat = '0;
   logic         batch_closed = 1'b0;
   int           exp_ptr = 0;
 
@@ -128,16 +135,20 @@ module pia_top_tb;
   logic   prev_rst_low = 1'b0;
   logic   reset_edge = 1'b0;        // this edge samples rst_n low
   longint reset_first_edge = 0;     // edge 0 of the latest reset
+  longint release_edge = 0;         // 1 at the first edge sampling rst_n high, 0 in reset
   logic   egress_quiet = 1'b0;      // no beat taken since an edge sampling rst_n low
-  logic   first_beat_pending = 1'b0;
-  logic   ready_wait_active = 1'b0;
-  int     ready_wait = 0;
   int     power_up_left = POWER_UP_CYCLES;
   logic   hold_pending = 1'b0;
   logic [1:0]   hold_valid = 2'b00;
   logic [255:0] hold_data = '0;
   int     stall_cycles = 0;
   longint max_cycles = 100000;
+
+  // unload pace
+  logic   paced = 1'b0;             // egress_ready high since the batch's last ATOM_FORCE was offered
+  longint unload_first_edge = 0;
+  longint unload_last_edge = 0;
+  logic   pace_required [MAX_BATCHES];
 
   // stimulus program
   int     stim_ptr = 0;
@@ -193,6 +204,8 @@ module pia_top_tb;
   longint late_records = 0;         // taken at the first edge of a reset
   longint loaded_resets = 0;
   longint first_beats_taken = 0;
+  longint paced_unloads = 0;
+  longint timed_unloads = 0;
   longint segment_atoms_in = 0;
   longint segment_batch_ends_in = 0;
   longint segment_atoms_out = 0;
@@ -278,17 +291,21 @@ module pia_top_tb;
       exp_ptr++;
     end
     while (exp_ctl(exp_ptr) == EXP_RESIDENT_FORCE) begin
-      unload_mem[unload_tail] = exp_mem[exp_ptr][127:0];
+      unload_mem[unload_tail] = exp_mem[exp_ptr][151:0];
       unload_tail++;
       exp_ptr++;
     end
     if (exp_ctl(exp_ptr) == EXP_BATCH_END) begin
       batch_end_expected = exp_mem[exp_ptr][127:0];
+      batch_end_beat = exp_mem[exp_ptr][151:128];
       batch_closed = 1'b1;
       exp_ptr++;
     end else if (exp_ctl(exp_ptr) != EXP_SEGMENT_END) begin
       fail($sformatf("bad expectation entry %0d", exp_ptr));
     end
+
+    // A batch without atoms counts its unload from the previous BATCH_END.
+    paced = !hold_pending;
 
     // steady window, without the first and last tenth of the batch
     batch_atoms_out = 0;
@@ -303,6 +320,7 @@ module pia_top_tb;
     for (int batch = 0; batch < MAX_BATCHES; batch++) begin
       pairs_floor[batch] = -1;
       pairs_figure[batch] = 1'b0;
+      pace_required[batch] = 1'b0;
     end
     segment_atoms_in = 0;
     segment_batch_ends_in = 0;
@@ -386,8 +404,54 @@ module pia_top_tb;
     end
   endtask
 
+  // UNLOAD PACE
+  // Applied only while egress_ready has been high since the batch's last
+  // ATOM_FORCE was offered, so that it was taken at its first edge. An unload
+  // may start inside the block while that record waits, and would then run
+  // ahead of the pace. Edge k is the transfer of the unload's first beat.
+  task automatic check_unload_beat(logic [23:0] beat, int lane, logic [1:0] valid);
+    automatic int expected_lane = beat[BEAT_LANE_1] ? 1 : 0;
+    automatic logic [1:0] expected_valid = beat[BEAT_FULL] ? 2'b11 : 2'b01;
+    if (lane != expected_lane) begin
+      fail($sformatf("RESIDENT_FORCE %0d of the unload in lane %0d, expected in lane %0d",
+                     unload_head, lane, expected_lane));
+      return;
+    end
+    if (lane != 0) return;
+    if (valid !== expected_valid) begin
+      fail($sformatf("RESIDENT_FORCE %0d of the unload in a beat with egress_valid %b, expected %b",
+                     unload_head, valid, expected_valid));
+      return;
+    end
+    if (beat[BEAT_TIMED] && cycle != unload_first_edge + longint'(beat[7:0]))
+      fail($sformatf("RESIDENT_FORCE beat from record %0d of the unload at edge k + %0d, expected k + %0d",
+                     unload_head, cycle - unload_first_edge, beat[7:0]));
+  endtask
+
+  task automatic check_batch_end_beat(int lane, logic [1:0] valid);
+    if (lane != 0 || valid !== 2'b01) begin
+      fail($sformatf("BATCH_END in lane %0d of a beat with egress_valid %b, not alone in lane 0",
+                     lane, valid));
+      return;
+    end
+    if (unload_tail > 0 && cycle < unload_last_edge + BATCH_END_GAP) begin
+      fail($sformatf("BATCH_END %0d edges after the last RESIDENT_FORCE beat, at least %0d expected",
+                     cycle - unload_last_edge, BATCH_END_GAP));
+      return;
+    end
+    if (batch_end_beat[BEAT_TIMED]) begin
+      if (cycle != unload_first_edge + longint'(batch_end_beat[7:0])) begin
+        fail($sformatf("BATCH_END at edge k + %0d, expected k + %0d",
+                       cycle - unload_first_edge, batch_end_beat[7:0]));
+        return;
+      end
+      timed_unloads++;
+    end
+    paced_unloads++;
+  endtask
+
   // EGRESS CHECK
-  task automatic check_record(logic [127:0] record);
+  task automatic check_record(logic [127:0] record, int lane, logic [1:0] valid);
     automatic logic [3:0] kind = record[127:124];
     automatic int row = int'(record[123:122]);
     automatic logic [151:0] expected;
@@ -410,6 +474,7 @@ module pia_top_tb;
         row_head[row]++;
         atom_forces_seen++;
         segment_atoms_out++;
+        if (rows_empty()) paced = !hold_pending;
         if (stamp_head[row] == stamp_tail[row]) begin
           fail($sformatf("ATOM_FORCE in row %0d before its ATOM was taken", row));
           return;
@@ -445,11 +510,17 @@ module pia_top_tb;
                          record, outstanding()));
           return;
         end
-        if (record !== unload_mem[unload_head]) begin
+        if (record !== unload_mem[unload_head][127:0]) begin
           fail($sformatf("RESIDENT_FORCE %0d of the unload: expected %032h seen %032h",
-                         unload_head, unload_mem[unload_head], record));
+                         unload_head, unload_mem[unload_head][127:0], record));
           return;
         end
+        if (unload_head == 0) unload_first_edge = cycle;
+        if (paced) begin
+          check_unload_beat(unload_mem[unload_head][151:128], lane, valid);
+          if (failed) return;
+        end
+        unload_last_edge = cycle;
         unload_head++;
         resident_forces_seen++;
       end
@@ -465,6 +536,14 @@ module pia_top_tb;
         end
         if (record !== batch_end_expected) begin
           fail($sformatf("BATCH_END: expected %032h seen %032h", batch_end_expected, record));
+          return;
+        end
+        if (paced) begin
+          check_batch_end_beat(lane, valid);
+          if (failed) return;
+        end else if (segment_batch_ends_out < MAX_BATCHES && pace_required[segment_batch_ends_out]) begin
+          fail($sformatf("batch %0d: egress_ready low after its last ATOM_FORCE was offered, so its unload pace went unchecked",
+                         segment_batch_ends_out));
           return;
         end
         batch_ends_seen++;
@@ -518,6 +597,9 @@ module pia_top_tb;
       end
       KNOB_FIGURE: begin
         if (segment_batch_ends_in < MAX_BATCHES) pairs_figure[segment_batch_ends_in] = value != 0;
+      end
+      KNOB_PACE: begin
+        if (segment_batch_ends_in < MAX_BATCHES) pace_required[segment_batch_ends_in] = value != 0;
       end
       KNOB_MAX_CYCLES:  max_cycles = value;
       default:          fail($sformatf("unknown knob %0d", knob));
@@ -731,8 +813,10 @@ module pia_top_tb;
     $display("BENCH counts: test %s, %0d cycles, %0d beats and %0d records in, ATOM_FORCE %0d, RESIDENT_FORCE %0d, BATCH_END %0d checked, %0d of them during a reset, %0d dropped by %0d resets",
              case_name, cycle, beats_in, records_in, atom_forces_seen,
              resident_forces_seen, batch_ends_seen, late_records, discarded, resets_applied);
-    $display("BENCH resets: %0d first beats taken at the first edge with ingress_ready high, %0d pulses under load",
-             first_beats_taken, loaded_resets);
+    $display("BENCH resets: %0d first beats taken at edge %0d after the reset, %0d pulses under load",
+             first_beats_taken, RELEASE_EDGES, loaded_resets);
+    $display("BENCH unloads: %0d checked for pace with egress_ready high, %0d of them to the edge",
+             paced_unloads, timed_unloads);
     $display("BENCH PASS");
     finished = 1'b1;
     $finish;
@@ -791,18 +875,22 @@ module pia_top_tb;
       reset_edge = !s_rst;
       if (cycle > max_cycles) fail($sformatf("watchdog: run longer than %0d cycles", max_cycles));
 
+      if (!s_rst) release_edge = 0;
+      else if (prev_rst_low) release_edge = 1;
+      else if (release_edge > 0) release_edge++;
+
       // ingress_ready, from the edge after the first reset edge on
       if (checks_on) begin
         if ($isunknown(s_ready))
           fail($sformatf("ingress_ready %b unknown", s_ready));
         if (prev_rst_low && s_ready !== 1'b0)
           fail("ingress_ready high in a cycle after an edge sampling rst_n low");
-        if (ready_wait_active) begin
-          ready_wait++;
-          if (s_ready === 1'b1) ready_wait_active = 1'b0;
-          else if (ready_wait >= READY_LIMIT)
-            fail($sformatf("ingress_ready still low %0d cycles after reset", ready_wait));
-        end
+        if (release_edge > 0 && release_edge < RELEASE_EDGES && s_ready !== 1'b0)
+          fail($sformatf("ingress_ready %b at edge %0d after reset, low expected through edge %0d",
+                         s_ready, release_edge, RELEASE_EDGES - 1));
+        if (release_edge == RELEASE_EDGES && s_ready !== 1'b1)
+          fail($sformatf("ingress_ready %b at edge %0d after reset, high expected",
+                         s_ready, RELEASE_EDGES));
       end
 
       // reset under load
@@ -838,10 +926,11 @@ module pia_top_tb;
                              || (s_evalid[1] && s_edata[255:128] !== hold_data[255:128])))
           fail($sformatf("offered egress beat changed before transfer: %b %064h became %b %064h",
                          hold_valid, hold_data, s_evalid, s_edata));
+        if (!s_eready) paced = 1'b0;
         if (!failed && s_evalid != 2'b00 && s_eready) begin
           egress_took = 1'b1;
-          check_record(s_edata[127:0]);
-          if (s_evalid[1] && !failed) check_record(s_edata[255:128]);
+          check_record(s_edata[127:0], 0, s_evalid);
+          if (s_evalid[1] && !failed) check_record(s_edata[255:128], 1, s_evalid);
         end
         hold_pending = s_evalid != 2'b00 && !s_eready && s_rst;
         hold_valid = s_evalid;
@@ -850,9 +939,6 @@ module pia_top_tb;
 
       // ingress transfer
       if (s_rst && s_ready === 1'b1 && s_ivalid != 2'b00 && checks_on) begin
-        if (cycle <= reset_first_edge + RESET_TAKE_EDGES)
-          fail($sformatf("ingress beat taken within %0d edges of a reset, while every tile is still in reset",
-                         RESET_TAKE_EDGES));
         if (!offer || s_ivalid !== offer_valid
             || (s_ivalid[0] && s_idata[127:0] !== offer_data[127:0])
             || (s_ivalid[1] && s_idata[255:128] !== offer_data[255:128]))
@@ -863,11 +949,10 @@ module pia_top_tb;
         egress_quiet = 1'b0;
       end
 
-      // first beat after a reset, taken at the first edge with ingress_ready high
-      if (first_beat_pending && s_rst && s_ready === 1'b1) begin
-        first_beat_pending = 1'b0;
+      // first beat after a reset, offered as rst_n rises and taken at edge 16
+      if (checks_on && release_edge == RELEASE_EDGES && !failed) begin
         if (!ingress_took)
-          fail("no beat offered and taken at the first edge with ingress_ready high after a reset");
+          fail($sformatf("no beat taken at edge %0d after a reset", RELEASE_EDGES));
         else
           first_beats_taken++;
       end
@@ -881,16 +966,9 @@ module pia_top_tb;
           if (reset_acted && !failed) abandon_segment();
         end
         egress_quiet = 1'b1;
-        first_beat_pending = 1'b0;
         reset_acted = 1'b1;
         prev_rst_low = 1'b1;
-        ready_wait_active = 1'b0;
       end else begin
-        if (prev_rst_low) begin
-          ready_wait_active = 1'b1;
-          ready_wait = 0;
-          first_beat_pending = 1'b1;
-        end
         prev_rst_low = 1'b0;
       end
 

@@ -4,6 +4,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 
+from model.gen_cases import (  # noqa: E402
+    BEAT_TIMED, EXP_BATCH_END, KNOB_PACE, OP_KNOB)
 from model.pia_model import PiaModel, batch_end_record, resident_record  # noqa: E402
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -41,3 +43,17 @@ def test_back_to_back_unloads_clear_the_accumulators():
     first, second, _ = model.segments[0]
     assert first.unload == second.unload
     assert first.unload[0] & ((1 << 96) - 1) == 0
+
+
+def entries(name, suffix):
+    lines = (CASES / f"{name}{suffix}").read_text().splitlines()[1:]
+    return [(int(line[:2], 16), int(line[2:8], 16)) for line in lines]
+
+
+def test_batchend_holds_full_unloads_to_the_edge():
+    paced = [arg for op, arg in entries("batchend", ".stim")
+             if op == OP_KNOB and arg >> 16 == KNOB_PACE]
+    timed = [arg for control, arg in entries("batchend", ".exp")
+             if control == EXP_BATCH_END and arg & BEAT_TIMED]
+    assert len(paced) >= 3
+    assert len(timed) >= 2 and all(arg & 0xFF == 49 for arg in timed)
