@@ -62,6 +62,18 @@ proc port_buffer {name input output x y} {
   return $buffer
 }
 
+# Each lockup latch is open while its clock is low and stands beside the flop that feeds it.
+proc lockup_latch {name input beside clock} {
+  set latch [odb::dbInst_create $::block [$::db findMaster $::lockup_master] $name]
+  [$latch findITerm D] connect $input
+  [$latch findITerm CLK] connect $clock
+  set output [new_net $name\_q]
+  [$latch findITerm Q] connect $output
+  $latch setLocation [[$beside getBBox] xMax] [[$beside getBBox] yMin]
+  $latch setPlacementStatus PLACED
+  return $output
+}
+
 set clock [[$block findBTerm $scan_clock] getNet]
 set die [$block getDieArea]
 set band_count [llength $chains]
@@ -85,32 +97,47 @@ for {set band 0} {$band < $band_count} {incr band} {
   }
   set walk [lmap member [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] { lindex $member 0 }]
 
+  # Flops behind one clock gate share a branch of the tree, and the others share the free branch. The chain takes
+  # the branches one after the other, each in the order of the walk, so that a link rarely joins two branches.
+  set branches [dict create]
+  foreach inst $walk {
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    set branch free
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set branch [[$driver getInst] getName]
+    }
+    dict lappend branches $branch $inst
+  }
+
   # Scan in
   set port_net [port_net $scan_in\[$chain\]]
   set pin [[lindex [[$block findBTerm $scan_in\[$chain\]] getBPins] 0] getBBox]
   set previous [new_net scan_in_$chain\_buffered]
   port_buffer scan_in_$chain\_buffer $port_net $previous [$pin xMax] [$pin yMin]
 
-  # Flops, each SI from the one before it
-  foreach inst $walk {
-    [$inst findITerm SI] connect $previous
-    set output [$inst findITerm QN]
-    if {[$output getNet] eq "NULL"} {
-      $output connect [new_net [$inst getName]_scan]
+  # Flops, each SI from the one before it, and a lockup latch on the clock of the flop before it wherever the chain
+  # passes to another branch
+  set flop_count 0
+  set latch_count 0
+  dict for {branch members} $branches {
+    if {$flop_count > 0} {
+      set previous [lockup_latch scan_lockup_$chain\_[incr latch_count] $previous $last [[$last findITerm CLK] getNet]]
     }
-    set previous [$output getNet]
-    puts $order "$chain [$inst getName]"
+    foreach inst $members {
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      if {[$output getNet] eq "NULL"} {
+        $output connect [new_net [$inst getName]_scan]
+      }
+      set previous [$output getNet]
+      puts $order "$chain [$inst getName]"
+      set last $inst
+      incr flop_count
+    }
   }
 
-  # Lockup latch, open while the clock is low, so the next tile's first flop gets half a cycle of hold
-  set last [lindex $walk end]
-  set latch [odb::dbInst_create $block [$db findMaster $lockup_master] scan_lockup_$chain]
-  [$latch findITerm D] connect $previous
-  [$latch findITerm CLK] connect $clock
-  set latched [new_net scan_lockup_$chain\_q]
-  [$latch findITerm Q] connect $latched
-  $latch setLocation [[$last getBBox] xMax] [[$last getBBox] yMin]
-  $latch setPlacementStatus PLACED
+  # The last latch, on the tile's clock, gives the next tile's first flop half a cycle of hold.
+  set latched [lockup_latch scan_lockup_$chain $previous $last $clock]
 
   # Scan out: the port's old driver, a tie from the RTL, goes.
   set out_term [$block findBTerm $scan_out\[$chain\]]
@@ -126,7 +153,7 @@ for {set band 0} {$band < $band_count} {incr band} {
   }
   set pin [[lindex [$out_term getBPins] 0] getBBox]
   port_buffer scan_out_$chain\_buffer $latched $port_net [expr {[$pin xMin] - 2 * $dbu}] [$pin yMin]
-  puts "scan stitch: chain $chain has [llength $walk] flops"
+  puts "scan stitch: chain $chain has $flop_count flops on [dict size $branches] clock branches"
 }
 close $order
 global_connect
