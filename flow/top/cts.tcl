@@ -148,6 +148,85 @@ set_cts_config -skip_nets [concat [get_nets tile_clock_*_out] [get_nets tile_clo
 clock_tree_synthesis -max_skew $clock_max_skew
 set ::clock_tree_built 1
 
+# TILE BRANCH DELAY
+# The tree builder brings the strips' registers level with the latest register inside the tiles, by the tiles'
+# timing views, but the tiles' boundary registers sit early in the tile's own spread, so the lanes from the tiles
+# into the strips miss hold. A few cells ahead of the branch's root, added once the strips are balanced, move every
+# tile by the same step and leave the paths between tiles as they are.
+set delay_input [$root findITerm A]
+set upstream [$delay_input getNet]
+$root setDoNotTouch 0
+$delay_input disconnect
+set previous $upstream
+set index 0
+foreach master $tile_clock_delay_cells {
+  set cell [branch_cell $master tile_clock_delay_$index [expr {$middle_x - 2.16 * ($index + 1)}] $middle_y]
+  [$cell findITerm A] connect $previous
+  set previous [odb::dbNet_create $block tile_clock_delay_${index}_out]
+  $previous setSigType CLOCK
+  [$cell findITerm Y] connect $previous
+  $cell setDoNotTouch 1
+  incr index
+}
+$delay_input connect $previous
+$root setDoNotTouch 1
+
+# EARLY GATES
+# Some registers are written straight from pins and sit behind clock gates, which come late in the tree: the ingress
+# records, whose ports count hold from the mean clock arrival with no delay outside, and the force FIFO entries, which
+# the column-3 tiles write. Their gates take the clock a few levels further up. That saves most of the hold buffers at
+# those pins and costs fewer on the paths that leave the registers, which have the setup to spare.
+foreach gate [$block getInsts] {
+  foreach {pattern levels} $early_gates {
+    if {![string match $pattern [$gate getName]]} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    for {set level 0} {$level < $levels} {incr level} {
+      set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+    puts "clock tree: [$gate getName] on [$net getName]"
+  }
+}
+
+# EARLY LEAVES
+# The same for registers that no gate clocks, such as the column capture registers that the row-3 tiles write: a leaf
+# buffer that drives only such registers takes its clock the given number of levels further up.
+foreach {pattern levels} $early_leaves {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      dict set leaves [[[$inst findITerm CLK] getNet] getName] 1
+    }
+  }
+  set moved 0
+  foreach name [dict keys $leaves] {
+    set net [$block findNet $name]
+    set only 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match $pattern [[$iterm getInst] getName]]} {
+        set only 0
+      }
+    }
+    set leaf [[$net getFirstOutput] getInst]
+    if {!$only || ![string match clkbuf* [$leaf getName]]} {
+      continue
+    }
+    set input [$leaf findITerm A]
+    set upstream [$input getNet]
+    for {set level 0} {$level < $levels} {incr level} {
+      set upstream [[[[$upstream getFirstOutput] getInst] findITerm A] getNet]
+    }
+    $input disconnect
+    $input connect $upstream
+    incr moved
+  }
+  puts "clock tree: $moved leaves of $pattern taken $levels levels up"
+}
+
 # The tree's cells now in a channel stay where they are, and the blockages go back around them. Any other cell
 # there, such as a tie that the tree's repair moved beside a tile's strap pin, is legalized out again below.
 set array_box [list [[$block getCoreArea] xMax] [[$block getCoreArea] yMax] 0 0]
@@ -227,11 +306,21 @@ foreach box $channel_boxes {
 puts "clock tree: $channel_clock_cells cells in the channels"
 
 # REPAIR
+# The ends that miss hold are sorted by class first, since setup repair mends some of them too.
 estimate_parasitics -placement
 read_constraints
+source flow/hold_classes.tcl
+report_hold_classes $reports/$stage.hold_classes.txt
 repair_design
 repair_timing -setup
+# Hold is mended with the kit's delay cells, which the platform bars from other repairs.
+if {[info exists hold_cells]} {
+  unset_dont_use [get_lib_cells $hold_cells]
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists hold_cells]} {
+  set_dont_use [get_lib_cells $hold_cells]
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -9,13 +9,22 @@ global_route -congestion_report_file $reports/$stage.congestion.rpt -verbose
 estimate_parasitics -global_routing
 read_constraints
 report_checks -path_delay max -scenes slow -group_path_count 5 > $reports/$stage.before_repair.txt
+source flow/hold_classes.tcl
+report_hold_classes $reports/$stage.hold_classes.txt
 
 # REPAIR
 # The routes of repaired nets are brought up to date at the end of the session.
 global_route -start_incremental
 repair_design
 repair_timing -setup
+# Hold is mended with the kit's delay cells, which the platform bars from other repairs.
+if {[info exists hold_cells]} {
+  unset_dont_use [get_lib_cells $hold_cells]
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists hold_cells]} {
+  set_dont_use [get_lib_cells $hold_cells]
+}
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/$stage.congestion_after.rpt

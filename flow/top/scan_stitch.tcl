@@ -45,13 +45,52 @@ foreach inst [$block getInsts] {
 }
 set walk [lmap member [lsort -integer -index 1 [lsort -real -index 2 $walk]] { lindex $member 0 }]
 
-# The strip chains take turns along the walk, so each runs the whole U beside the others.
-set chain_count [llength $scan_chains]
-set members [dict create]
+# CLOCK BRANCHES
+# The flops behind one clock gate share a branch of the tree, and the others of a strip share its free branch. Flops
+# on different branches differ in clock arrival by more than a link's own delay, so each chain takes the branches one
+# after the other, each in the order of the walk, with a lockup latch wherever it passes from one to the next. The
+# branches go to the chains in the order of the walk, each to the chain that holds the fewest flops so far, so every
+# chain still runs the whole U.
+proc clock_branch {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  set strip other
+  foreach {name prefix} $::strip_blocks {
+    if {[string match $prefix.* [$inst getName]]} {
+      set strip $name
+    }
+  }
+  return free_$strip
+}
+set branches [dict create]
 set position 0
 foreach inst $walk {
-  dict lappend members [lindex $scan_chains [expr {$position % $chain_count}]] $inst
+  dict lappend branches [clock_branch $inst] [list $position $inst]
   incr position
+}
+set branch_order {}
+dict for {branch flops} $branches {
+  lappend branch_order [list [lindex $flops [expr {[llength $flops] / 2}] 0] $branch]
+}
+set members [dict create]
+set counts [dict create]
+foreach chain $scan_chains {
+  dict set members $chain {}
+  dict set counts $chain 0
+}
+foreach entry [lsort -integer -index 0 $branch_order] {
+  set branch [lindex $entry 1]
+  set chain [lindex $scan_chains 0]
+  foreach candidate $scan_chains {
+    if {[dict get $counts $candidate] < [dict get $counts $chain]} {
+      set chain $candidate
+    }
+  }
+  set flops [lmap flop [dict get $branches $branch] { lindex $flop 1 }]
+  dict lappend members $chain [list $branch $flops]
+  dict incr counts $chain [llength $flops]
 }
 
 # NETS AND PORT BUFFERS
@@ -99,12 +138,25 @@ proc port_buffer {name input output x y} {
   return $buffer
 }
 
+# LOCKUP LATCHES
+# Each is open while the clock is low and stands beside the flop that feeds it. Between branches it takes that
+# flop's clock, so its own hold is met on one branch.
+proc lockup_latch {name input beside clock} {
+  set latch [odb::dbInst_create $::block [$::db findMaster $::lockup_master] $name]
+  [$latch findITerm D] connect $input
+  [$latch findITerm CLK] connect $clock
+  set output [new_net $name\_q]
+  [$latch findITerm Q] connect $output
+  $latch setLocation [[$beside getBBox] xMax] [[$beside getBBox] yMin]
+  $latch setPlacementStatus PLACED
+  return $output
+}
+
 # CHAINS
 set db [ord::get_db]
 set clock [[$block findBTerm $scan_clock] getNet]
 set order [open $reports/scan_chains.txt w]
 foreach chain $scan_chains {
-  set flops [dict get $members $chain]
 
   # Scan in
   set port_net [port_net $scan_in\[$chain\]]
@@ -112,26 +164,29 @@ foreach chain $scan_chains {
   set previous [new_net scan_in_$chain\_buffered]
   port_buffer scan_in_$chain\_buffer $port_net $previous [$pin xMax] [$pin yMin]
 
-  # Flops, each SI from the one before it
-  foreach inst $flops {
-    [$inst findITerm SI] connect $previous
-    set output [$inst findITerm QN]
-    if {[$output getNet] eq "NULL"} {
-      $output connect [new_net [$inst getName]_scan]
+  # Flops, each SI from the one before it, and a lockup latch behind each branch
+  set flop_count 0
+  set latch_count 0
+  foreach run [dict get $members $chain] {
+    lassign $run branch flops
+    if {$flop_count > 0} {
+      set previous [lockup_latch scan_lockup_$chain\_[incr latch_count] $previous $last [[$last findITerm CLK] getNet]]
     }
-    set previous [$output getNet]
-    puts $order "$chain [$inst getName]"
+    foreach inst $flops {
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      if {[$output getNet] eq "NULL"} {
+        $output connect [new_net [$inst getName]_scan]
+      }
+      set previous [$output getNet]
+      puts $order "$chain [$inst getName]"
+      set last $inst
+      incr flop_count
+    }
   }
 
-  # Lockup latch, open while the clock is low, for half a cycle of hold at whatever follows the port
-  set last [lindex $flops end]
-  set latch [odb::dbInst_create $block [$db findMaster $lockup_master] scan_lockup_$chain]
-  [$latch findITerm D] connect $previous
-  [$latch findITerm CLK] connect $clock
-  set latched [new_net scan_lockup_$chain\_q]
-  [$latch findITerm Q] connect $latched
-  $latch setLocation [[$last getBBox] xMax] [[$last getBBox] yMin]
-  $latch setPlacementStatus PLACED
+  # The last latch gives half a cycle of hold at whatever follows the port.
+  set latched [lockup_latch scan_lockup_$chain $previous $last $clock]
 
   # Scan out: the port's old driver, a tie from the RTL, goes.
   set out_term [$block findBTerm $scan_out\[$chain\]]
@@ -147,7 +202,7 @@ foreach chain $scan_chains {
   }
   set pin [[lindex [$out_term getBPins] 0] getBBox]
   port_buffer scan_out_$chain\_buffer $latched $port_net [expr {[$pin xMin] - 2 * $dbu}] [$pin yMin]
-  puts "scan stitch: chain $chain has [llength $flops] flops"
+  puts "scan stitch: chain $chain has $flop_count flops on [llength [dict get $members $chain]] clock branches"
 }
 close $order
 global_connect

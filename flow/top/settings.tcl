@@ -90,14 +90,23 @@ set trunk_step 100.0            ;# longest trunk hop
 set tile_branch_layers M6-M7    ;# 12 ohm/um against 32 for the estimate of any layer, for wires of up to 240 um
 set north_tie_cell TIELOx1_ASAP7_75t_R
 set north_driver_cell BUFx12f_ASAP7_75t_R
-set north_pins_per_driver {0 8 1 4 2 4 3 8}  ;# by column; 8 fF a pin, so that runs of up to 190 um keep their slew
+set north_pins_per_driver {0 8 1 2 2 4 3 8}  ;# by column; 8 fF a pin, so that runs of up to 190 um keep their slew
 
 # CLOCK TREE
 set clock_wire_layer M5         ;# 19 ohm/um against the platform's 51 for clock estimates
 set clock_max_skew 30           ;# ps, the sign-off's bound between registers on port paths
 set tile_clock_cell BUFx12f_ASAP7_75t_R
 set tile_clock_leaf_cell BUFx4f_ASAP7_75t_R
+set tile_clock_delay_cells {BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+set early_gates {
+  u_west.g_ingress*.u_gate.u_icg 4
+  u_east.g_row*.u_force_fifo.g_entry*.u_gate.u_icg 4
+}                               ;# gates taken further up the tree, and how many levels
+set early_leaves {
+  u_south.g_column*.captured* 1
+}                               ;# leaves of ungated registers taken further up, and how many levels
 set hold_margin 5               ;# ps at FF
+set hold_cells HB*              ;# the kit's delay cells, for hold repair alone
 
 # ROUTING
 set route_layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
