@@ -374,7 +374,10 @@ Top:
   95.04 um for the 90.72 um tile, so channels are 4.32 um wide, under the
   10 um limit (6.48 um with the first tile of 88.56 um). All tiles sit in
   one orientation.
-- Channels hold routing and clock buffers only. Over the tiles the top routes
+- Channels hold routing, clock buffers and, at their north ends, the ties
+  and buffers that drive the row-0 tiles' column bus inputs to zero, next
+  to those pins. From the strips these wires ran up to 190 um and broke the
+  tiles' slew limit. Over the tiles the top routes
   only on M7, which runs north to south, so nets that cross the array from
   west to east travel through the south strip, where they can be buffered and
   registered.
@@ -403,8 +406,8 @@ The plan started from a tile of 26,000 cells and a top of 14,000, tiles
 excluded, about 430,000 for the array. Synthesis gives 24,290 for the tile
 and 21,558 for the top, so the array has 410,198 cells from synthesis. Layout
 adds buffering to both levels, and the routed array holds
-16 x 28,980 + 32,690 = 496,370 placed cells (tile of run 036, top of run
-041).
+16 x 27,212 + 30,396 = 465,788 placed cells (tile of run 042, top of run
+043).
 
 The top's excess over its plan is logic. Its 9,914 flops are fixed by the
 buffers that the specification needs, and each FIFO entry is read through
@@ -464,14 +467,17 @@ chosen for the row rate and the unload account for the excess. Synthesis
 counts no buffer: scan flops, port buffers, clock gates and the clock tree
 come later.
 
-In the routed top (run 041) the 32,690 cells are 21,213 kept from synthesis,
-714 rebuilt by timing repair, 6,210 hold buffers, 2,824 buffers and resized
-drivers of timing and electrical repair, 993 clock tree cells, 529 port
+In the routed top (run 043) the 30,396 cells are 20,929 kept from synthesis,
+991 rebuilt by timing repair, 3,987 hold cells, 2,881 buffers and resized
+drivers of timing and electrical repair, 900 clock tree cells, 529 port
 buffers, 119 cells of the scan stitch (enable tree, port buffers, 60 lockup
-latches between clock branches and four at the chain ends) and 88 ties. The
-tile's 28,980 cells (run 036) are 22,497 kept from synthesis, 1,632 rebuilt
-by timing repair, 2,710 hold buffers, 1,177 repair buffers, 687 port
-buffers, 265 clock tree cells and 12 cells of the scan stitch.
+latches between clock branches and four at the chain ends) and 60 ties and
+their drivers. The tile's 27,212 cells (run 042) are 22,383 kept from
+synthesis, 1,722 rebuilt by timing repair, 603 hold buffers, 1,172 repair
+buffers, 721 port buffers, 421 clock tree cells and 190 cells of the scan
+stitch (178 lockup latches between clock branches, four at the chain ends
+and the port buffers). So 8,476 of the top's 30,396 cells, and 3,107 of the
+tile's 27,212, are buffering and clocking rather than logic.
 
 Clock, reset and test
 ---------------------
@@ -488,6 +494,16 @@ Clock, reset and test
   the channel crossings left 66 ps at FF between the drivers of columns 1
   and 2 and missed hold between those tiles by 11.5 ps (run 037). Skew across every register
   of the array is held within 100 ps by our own flat-timing script.
+- The builder reaches a clock gate as it reaches a register and builds the
+  gate's branch below it, and balances the strips against the latest
+  register of the tiles' views. Four steps bring the registers that meet
+  across a boundary closer (run 041): three delay cells ahead of the
+  H-tree's root, added after the strips are balanced, move every tile later
+  by the same step; the gates of the ingress records and of the force FIFO
+  entries take the clock four levels further up the tree, and the column
+  capture registers' leaves one level, since all of them are written
+  straight from pins; and the clock nets keep to M4 to M7, whose resistance
+  the tree's estimates assume. Hold repair uses the kit's delay cells.
 - ``rst_n`` is registered in the west strip, stretched to at least eight
   cycles and carried along each row through one register in every tile. The
   east and south strips take it through a chain of equal depth. The egress
@@ -499,7 +515,11 @@ Clock, reset and test
 - Every flop is swapped for ASAP7's SDFH after the floorplan and stitched by
   location after global placement: four chains a tile, from ``scan_in`` on
   the west edge to ``scan_out`` on the east edge, each ending in a lockup
-  latch, and four chains in the strips.
+  latch, and four chains in the strips. A chain takes the flops of one
+  clock branch (one gate's, or the free branch) after another, in the order
+  of its walk, with a lockup latch on the launching flop's clock between
+  branches, so that no link joins two branches of different insertion
+  delay (runs 041 and 042).
 - Tile ports are timed against the mean clock arrival at the tile's
   registers. A tile-to-tile link keeps about 150 ps inside each tile (800 ps
   of input and output delay), the column bus keeps 120 ps for its

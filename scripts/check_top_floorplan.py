@@ -156,8 +156,10 @@ def check(args):
         # Taps, endcaps and the fill of a routed row hold no logic.
         physical = any(kind in master["class"] for kind in ("WELLTAP", "ENDCAP", "SPACER"))
         clock_buffer = name in clock_members and re.match(r"(BUF|CKINV|INV)", c["master"])
+        # The row-0 column buses' ties and their buffers stand at the top of the channels, next to the pins.
+        north_tie = re.match(r"north_(tie|zero_driver)_c\d", name) and re.match(r"(TIELO|BUF)", c["master"])
         if array_x0 <= cx < array_x1 and array_y0 <= cy < array_y1:
-            if not (physical or clock_buffer):
+            if not (physical or clock_buffer or north_tie):
                 faults.append(f"channels: {name} ({c['master']}) stands in the array at ({cx:.2f}, {cy:.2f})")
             continue
         if cy >= array_y1 and array_x0 <= cx < array_x1:

@@ -227,8 +227,9 @@ foreach {pattern levels} $early_leaves {
   puts "clock tree: $moved leaves of $pattern taken $levels levels up"
 }
 
-# The tree's cells now in a channel stay where they are, and the blockages go back around them. Any other cell
-# there, such as a tie that the tree's repair moved beside a tile's strap pin, is legalized out again below.
+# The tree's cells now in a channel stay where they are, and the blockages go back around them and around the
+# row-0 ties. Any other cell there, such as a tie that the tree's repair moved beside a tile's strap pin, is legalized
+# out again below.
 set array_box [list [[$block getCoreArea] xMax] [[$block getCoreArea] yMax] 0 0]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -257,7 +258,7 @@ foreach inst [$block getInsts] {
       set clock_cell 1
     }
   }
-  if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+  if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match north_* [$inst getName]]} {
     lappend kept [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   } elseif {$clock_cell} {
     lappend kept [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]

@@ -449,11 +449,106 @@ foreach net [$block getNets] {
 puts "tile to tile: $tile_nets nets kept from repairs"
 
 # NORTH TIES
-# The column buses of row 0 start from zero at the die's north edge, where no row stands. Each of these tiles gets
-# one tie in the top of the nearest strip and a few buffers beside it, each with one wire along the edge to a run
-# of the pins, rather than a tie for each pin, whose wires would fill the edge. The buffers give the pins the
-# slew of a driven net.
-set die_middle [expr {($core_x0 + $core_x1) / 2}]
+# The column buses of row 0 start from zero at the die's north edge, where no row stands. Their pins lie over each
+# tile's east half, so each tile gets one tie and a few buffers at the top of the channel east of it (the last
+# column's in the top of the east strip), each buffer with one short wire to a run of the pins. From the strips,
+# the wires to the middle columns ran 150 to 190 um and left the pins' slew over the tile's limit. Cells in a channel
+# stand fixed on the channel's rows, and the channel's blockage gives way around them.
+proc channel_slots {x0 x1 count} {
+  set taken {}
+  foreach inst [$::block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] > $x0 && [$box xMin] < $x1} {
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set rows {}
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1} {
+      lappend rows [list $row [$box yMin]]
+    }
+  }
+  set width [[$::db findMaster $::north_driver_cell] getWidth]
+  set slots {}
+  foreach entry [lsort -integer -decreasing -index 1 $rows] {
+    set row [lindex $entry 0]
+    set box [$row getBBox]
+    for {set x [$box xMin]} {$x + $width <= [$box xMax]} {incr x $width} {
+      set free 1
+      foreach cell $taken {
+        lassign $cell cx0 cy0 cx1 cy1
+        if {$cx0 < $x + $width && $cx1 > $x && $cy0 < [$box yMax] && $cy1 > [$box yMin]} {
+          set free 0
+        }
+      }
+      if {$free} {
+        lappend slots [list $x [$box yMin] [$row getOrient]]
+      }
+      if {[llength $slots] == $count} {
+        return $slots
+      }
+    }
+  }
+  error "north ties: only [llength $slots] of $count places in the channel from $x0 to $x1"
+}
+
+proc channel_cell {master name slot} {
+  lassign $slot x y orient
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  return $inst
+}
+
+# Each blockage that a fixed cell stands under is cut into the pieces around the cell.
+proc clear_blockages {cells} {
+  foreach blockage [$::block getBlockages] {
+    set box [$blockage getBBox]
+    set pieces [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    set hit 0
+    foreach cell $cells {
+      set cell_box [$cell getBBox]
+      set cx0 [$cell_box xMin]
+      set cy0 [$cell_box yMin]
+      set cx1 [$cell_box xMax]
+      set cy1 [$cell_box yMax]
+      set next {}
+      foreach piece $pieces {
+        lassign $piece px0 py0 px1 py1
+        if {$cx1 <= $px0 || $cx0 >= $px1 || $cy1 <= $py0 || $cy0 >= $py1} {
+          lappend next $piece
+          continue
+        }
+        set hit 1
+        if {$cy0 > $py0} {
+          lappend next [list $px0 $py0 $px1 $cy0]
+        }
+        if {$cy1 < $py1} {
+          lappend next [list $px0 $cy1 $px1 $py1]
+        }
+        set low [expr {max($py0, $cy0)}]
+        set high [expr {min($py1, $cy1)}]
+        if {$cx0 > $px0} {
+          lappend next [list $px0 $low $cx0 $high]
+        }
+        if {$cx1 < $px1} {
+          lappend next [list $cx1 $low $px1 $high]
+        }
+      }
+      set pieces $next
+    }
+    if {$hit} {
+      odb::dbBlockage_destroy $blockage
+      foreach piece $pieces {
+        odb::dbBlockage_create $::block {*}$piece
+      }
+    }
+  }
+}
+
+set channel_ties {}
 for {set column 0} {$column < $array_columns} {incr column} {
   set tile [dict get $tiles 0 $column]
   set iterms {}
@@ -469,16 +564,29 @@ for {set column 0} {$column < $array_columns} {incr column} {
     }
   }
   set iterms [lmap pair [lsort -integer -index 1 $iterms] { lindex $pair 0 }]
-  set x [expr {[column_left $column] + $tile_side / 2 < $die_middle ? $west_line : $east_line}]
-  set y [expr {$core_y1 - $channel / 2}]
-  set tie [tree_cell $north_tie_cell north_tie_c$column $x $y]
-  set zero [odb::dbNet_create $block north_zero_c$column]
-  [$tie findITerm L] connect $zero
   set run_pins [dict get $north_pins_per_driver $column]
   set runs [expr {int(ceil([llength $iterms] / double($run_pins)))}]
+  if {$column < $array_columns - 1} {
+    set channel_x1 [expr {round([column_left [expr {$column + 1}]] * $dbu)}]
+    set slots [channel_slots [expr {$channel_x1 - round($channel * $dbu)}] $channel_x1 [expr {$runs + 1}]]
+    set tie [channel_cell $north_tie_cell north_tie_c$column [lindex $slots 0]]
+    lappend channel_ties $tie
+  } else {
+    set x $east_line
+    set y [expr {$core_y1 - $channel / 2}]
+    set tie [tree_cell $north_tie_cell north_tie_c$column $x $y]
+  }
+  set zero [odb::dbNet_create $block north_zero_c$column]
+  [$tie findITerm L] connect $zero
   for {set run 0} {$run < $runs} {incr run} {
-    set driver [tree_cell $north_driver_cell north_zero_driver_c${column}_$run [expr {$x + ($run % 4 - 1.5) * 2.16}] \
-      [expr {$y - (1 + $run / 4) * 1.08}]]
+    set name north_zero_driver_c${column}_$run
+    if {$column < $array_columns - 1} {
+      set driver [channel_cell $north_driver_cell $name [lindex $slots [expr {$run + 1}]]]
+      lappend channel_ties $driver
+    } else {
+      set driver [tree_cell $north_driver_cell $name [expr {$x + ($run % 4 - 1.5) * 2.16}] \
+        [expr {$y - (1 + $run / 4) * 1.08}]]
+    }
     [$driver findITerm A] connect $zero
     set net [odb::dbNet_create $block north_zero_c${column}_$run]
     [$driver findITerm Y] connect $net
@@ -486,12 +594,14 @@ for {set column 0} {$column < $array_columns} {incr column} {
       $iterm disconnect
       $iterm connect $net
     }
-    set_dont_touch [get_cells north_zero_driver_c${column}_$run]
+    set_dont_touch [get_cells $name]
     set_dont_touch [get_nets north_zero_c${column}_$run]
   }
   set_dont_touch [get_cells north_tie_c$column]
   set_dont_touch [get_nets north_zero_c$column]
 }
+clear_blockages $channel_ties
+puts "north ties: [llength $channel_ties] cells in the channels"
 
 # REGIONS
 # Global placement keeps each block's cells in its box, and keeps all other cells out of the boxes.

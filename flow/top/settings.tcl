@@ -90,7 +90,7 @@ set trunk_step 100.0            ;# longest trunk hop
 set tile_branch_layers M6-M7    ;# 12 ohm/um against 32 for the estimate of any layer, for wires of up to 240 um
 set north_tie_cell TIELOx1_ASAP7_75t_R
 set north_driver_cell BUFx12f_ASAP7_75t_R
-set north_pins_per_driver {0 8 1 2 2 4 3 8}  ;# by column; 8 fF a pin, so that runs of up to 190 um keep their slew
+set north_pins_per_driver {0 8 1 8 2 8 3 8}  ;# by column; 5.5 fF a pin on runs of up to 50 um
 
 # CLOCK TREE
 set clock_wire_layer M5         ;# 19 ohm/um against the platform's 51 for clock estimates

@@ -120,7 +120,7 @@ $(TOP_DIR)/pia_top.gds: $(TOP_DIR)/gds.key
 	@tail -1 $(TOP_DIR)/logs/gds.log
 
 # TARGETS
-.PHONY: top-synth top-floorplan top-place top-route-trial top-picture ci-top top-cts top-route top-gds
+.PHONY: top-synth top-floorplan top-place top-route-trial top-picture top-routed-picture ci-top top-cts top-route top-gds
 top-synth: $(TOP_DIR)/synth/pia_top.v
 top-floorplan: $(TOP_DIR)/4_scan_swap.odb
 top-place: $(TOP_DIR)/7_detail_place.odb
@@ -136,6 +136,12 @@ ci-top: $(TOP_DIR)/checks.ok
 	@echo "ci-top: placed top in $(TOP_DIR)/7_detail_place.def and $(TOP_DIR)/ci.def"
 
 # Standard cells show from about 0.25 um a pixel; coarser pictures draw the tiles and pins alone.
+top-routed-picture: $(TOP_DIR)/10_detail_route.odb
+	@mkdir -p doc/pictures
+	@PICTURE_DEF=$(TOP_DIR)/10_detail_route.def PICTURE_PNG=doc/pictures/pia_top_routed.png PICTURE_RESOLUTION=0.25 \
+	EXTRA_LEFS=$(TILE_LEF) $(call PICTURE,$(TOP_DIR)/)
+	@echo "doc/pictures/pia_top_routed.png"
+
 top-picture: $(TOP_DIR)/7_detail_place.odb
 	@mkdir -p doc/pictures
 	@PICTURE_DEF=$(TOP_DIR)/7_detail_place.def PICTURE_PNG=doc/pictures/pia_top_placed.png PICTURE_RESOLUTION=0.25 \
