@@ -311,13 +311,18 @@ own-checks:
 
 # SIGN-OFF
 # Both levels from the checkout to GDS, the sign-off command on each, then the project's own checks. Every step runs
-# even when one before it fails, and the target fails if any did.
+# even when one before it fails, and the target fails if any did. SIGNOFF_FLAGS passes --release or --record on.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory tile-views || status=1; \
-	signoff run signoff/pia_tile.toml -j $(THREADS) || status=1; \
+	signoff run signoff/pia_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory top-gds || status=1; \
-	signoff run signoff/pia_top.toml -j $(THREADS) || status=1; \
+	signoff run signoff/pia_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# HAND-OFF
+# Both levels' views, with constraints of each mode that stand alone, gathered in build/handoff/ with a manifest
+include flow/handoff.mk
