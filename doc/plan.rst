@@ -499,8 +499,9 @@ Clock, reset and test
   register of the tiles' views. Four steps bring the registers that meet
   across a boundary closer (run 041): three delay cells ahead of the
   H-tree's root, added after the strips are balanced, move every tile later
-  by the same step; the gates of the ingress records and of the force FIFO
-  entries take the clock four levels further up the tree, and the column
+  by the same step; the gates of the ingress records take the clock two
+  levels further up the tree (the port registers must stay within 50 ps of
+  the mean arrival), those of the force FIFO entries four, and the column
   capture registers' leaves one level, since all of them are written
   straight from pins; and the clock nets keep to M4 to M7, whose resistance
   the tree's estimates assume. Hold repair uses the kit's delay cells.

@@ -74,7 +74,10 @@ Fixes at the cause
    the global route was +23.4 ps.
 5. Early gates and leaves (``flow/top/cts.tcl``): the ingress records' gates
    take the clock four levels further up, the force FIFO entries' gates
-   four, and the leaves of the column capture registers one. These registers
+   four, and the leaves of the column capture registers one. The ingress
+   records are port registers, and four levels put them 90 ps before the
+   mean arrival at SS, over the sign-off's 50 ps, so the final flow takes
+   them two levels up. These registers
    are written straight from pins (the ports, the column-3 tiles and the
    row-3 tiles).
 6. The kit's delay cells (HB1 to HB4) for hold repair alone, where the

@@ -1,41 +1,41 @@
-run,last_stage,wns_ps,tns_ps,cells,cell_area_um2,utilization,slvt_share,change,hold_ps,overflow,drc
-001,synthesis,-214,,22551,3681.2,,,first tile netlist; slack by the synthesis estimate with the clock tree counted at ports
-002,synthesis,-59,,22535,3701.7,,,ports timed against the registers' clock; straps at 0 ps
-003,global_place,-105.6,-6902.2,24351,4275.2,0.603,0.052,first layout: die 86.40 um; port buffers and placement repair took SLVT cells
-004,detail_place,-37.3,-3907.7,24428,4282.7,0.604,0.070,SLVT barred until after placement; four chains of 1491 to 1492 flops
-005,detail_place,-31.2,-1636.4,24396,4292.7,0.605,0.070,straps at 100 ps after the early sign-off refused 0 ps
-006,detail_place,-31.2,-1636.4,24396,4292.7,0.605,0.070,synthesis at high effort: the medium build stands; no change
-007,detail_place,-22.0,-701.1,24357,4289.8,0.605,0.073,high effort in the repair after placement
-008,detail_place,-68.2,-5515.6,24377,4285.4,0.604,0.057,trial: placement density 0.62
-009,detail_place,-32.5,-1225.5,24292,4282.4,0.604,0.066,trial: placement density 0.80; 0.70 stays
-010,scan_stitch,-216.2,-12387.3,24522,4296.0,0.605,0,floorplan check fails on a DEF with one pin moved and passes once restored
-011,synthesis,,,23127,3816.2,,,NUM_RESIDENTS 5 against 4 (22542 cells); five is nearest the planned 26000 within the latency bound
-012,detail_place,-12.0,-672.9,25103,4441.4,0.595,0.096,NUM_RESIDENTS 5: die 88.56 um, 57.2% after the scan swap; four chains of 1545-1546 flops
-013,detail_place,59.7,0.0,,,,,top on a scratch 79.92 um tile view: soft channel blockages let 490 cells into the channels; hard blockages cut around the taps since
-014,detail_place,-4914.2,-1805664.0,,,,,top: strip regions by instance name found the registers alone and scattered the strips' logic; the strips stay modules in synthesis since
-015,detail_place,-130.9,-306.8,,,,,top: strips kept as modules; the east strip's reset chain sat whole at the east edge
-016,detail_place,-59.6,,,,,,top: the reset chains' stages placed along the south strip
-017,detail_place,-28.6,-68.7,25732,5151.5,0.533,0.029,top on the scratch 79.92 um view with strips down to 6.48 um: only rst_n into the east strip misses; utilization over the strips
-018,detail_place,-218.8,-1526.0,29745,5593.1,0.526,0.072,top on the tile's 88.56 um abstract and slow view: pitch 95.04 um and die 399.60 x 384.48 um; utilization over the strips
-019,detail_place,,,,,,,top floorplan check fails on a DEF with a tile moved and turned and a buffer in a channel and passes once restored
-020,synthesis,,,21679,,,,top: egress reset through three relays and batch done through two in the south strip; command and capture registers at each column's foot; bench passes but for the two reset runs
-021,detail_place,96.5,0.0,,,,,top: block boxes by hierarchy, relays in the corners, scan enable tree round the strips and strip chains along the U; two scan_en tile pins at 404 ps of slew
-022,detail_place,127.5,0.0,,,,,top: tile scan_en wires on M6-M7 and one tie for each row-0 tile; trial route crowded at the egress band (11364 violations foretold)
-023,detail_place,109.6,0.0,28709,5468.3,0.314,0.007,top: east strip 15.12 um and the egress band a row lower; trial route without overflow; die 408.24 x 393.12 um; utilization over the strips
-024,cts,3.1,0.0,37770,6183.9,0.355,0.002,top: clock tree with an H-tree of its own to the tiles' clock pins (36 ps apart at SS against 90 with the builder's leaves after global routing); the strips' registers 181 ps apart,6.4,,
-025,detail_route,62.0,0.0,51609,7371.1,0.423,0.057,top: routed with no violation and merged with the tiles; every row filled; row-0 zeros through 74 buffers under a 4.32 um north margin; die 408.24 x 395.28 um; 15286 hold buffers,-0.5,503,0
-026,cts,-105.8,-31134.4,29122,4773.5,0.640,0.087,tile: first clock tree at 197-207 ps of latency; lane valid pins reach clock-gate enables that are clocked 99 ps early; hold margin 10 ps and 25 ps more on inputs took 3613 hold buffers,0.9,,
-027,cts,-84.5,-4748.1,27252,4649.3,0.623,0.106,tile: hold margin 5 ps; 10 ps more on inputs against 25 (TNS -30050 ps) and 0 (TNS -4176 ps); 10 kept,1.1,,
-028,detail_route,-85.0,-5118.3,27789,4684.7,0.628,0.114,tile: routed and filled; first sign-off: setup at SS -69.7 ps at the gate enables and -3.1 ps at south_unload_data; hold at FF 4.4 ps; IR 0.27%; DRC and LVS clean,6.6,,0
-029,detail_route,-34.7,-3268.5,27038,4634.3,0.621,0.094,tile: clock gates sized from the tree on; WNS at SS -52.8 to -23.4 ps and TNS -1024 to -276 ps by extraction,5.7,,0
-030,detail_route,-9.0,-586.5,28035,4742.0,0.635,0.077,tile: RTL with lane buffers that load every cycle and a self-clearing unload register; tree of strong SLVT buffers at 160-176 ps against 250-258; sign-off setup at SS -5.9 ps on 41 atom-lane inputs,-0.2,1,0
-031,detail_route,-7.9,-438.8,27876,4738.6,0.635,0.103,tile: setup margin 20 ps in the repairs after the tree and global routing; sign-off setup at SS +2.0 ps and hold at FF +4.1 ps; IR 0.30%; DRC and LVS clean; only gatesim fails (top's south strip),4.9,1,0
-032,signoff,2.0,0.0,27876,4738.6,0.635,0.103,tile: whole sign-off SIGNOFF PASS (27 checks); hold at FF +4.1 ps; IR 0.30%,4.1,,0
-033,own_checks,,,497625,,,0.098,own checks on both routed levels: flat timing, pin offsets, SLVT share, utilization and scan shift all pass; skew 74.3 ps at SS,20.7,,
-034,signoff,88.2,0.0,51609,7371.1,,0.057,top: whole sign-off; all design checks pass (DRC, LVS, slack, gatesim, IR 0.78%, levels); FAIL on a stale pending row and no recorded figures,3.0,,0
-035,simulation,,,,,,,"local-sum entries per tile 4 to 8: pairs per cycle with two matches per tile 9.85 to 16.00, one match 5.33 to 8.00",,,
-036,signoff,0.25,0.0,28980,4934.7,0.629,0.098,"tile: eight local-sum entries, die 90.72 um, ECO stage for hold; whole sign-off SIGNOFF PASS (26 checks), setup at SS +0.25 ps",1.77,,0
-037,top_slack,42.6,0.0,48980,7158.6,,0.060,"top on the new tile: reset pin level with the egress band; balanced H-tree to the tiles (hold at FF -11.5 to +6.9 ps); flat timing neighbour hold +13.5 ps",6.9,,0
-038,signoff,53.8,0.0,51201,7322.3,,0.072,"top: whole sign-off with --record, SIGNOFF PASS (29 checks); IR 0.73%; tile mutants alone 30 of 30",2.1,,0
-039,own_checks,,,,,,0.072,"own checks on both final layouts: flat timing neighbour setup +260.2 ps and hold +12.0 ps, skew 80.6 ps at SS; pins, SLVT, utilization and scan shift pass",12.0,,
-040,signoff,,,,,,,"make signoff from a fresh clone into an empty build folder: both levels SIGNOFF PASS with record matching runs 036 and 038, own checks 5 of 5; 1 h 26 min",,,
+run,last_stage,wns_ps,tns_ps,cells,cell_area_um2,utilization,slvt_share,change,hold_ps,overflow,drc,hold_buffers
+001,synthesis,-214,,22551,3681.2,,,first tile netlist; slack by the synthesis estimate with the clock tree counted at ports,,,,
+002,synthesis,-59,,22535,3701.7,,,ports timed against the registers' clock; straps at 0 ps,,,,
+003,global_place,-105.6,-6902.2,24351,4275.2,0.603,0.052,first layout: die 86.40 um; port buffers and placement repair took SLVT cells,,,,
+004,detail_place,-37.3,-3907.7,24428,4282.7,0.604,0.070,SLVT barred until after placement; four chains of 1491 to 1492 flops,,,,
+005,detail_place,-31.2,-1636.4,24396,4292.7,0.605,0.070,straps at 100 ps after the early sign-off refused 0 ps,,,,
+006,detail_place,-31.2,-1636.4,24396,4292.7,0.605,0.070,synthesis at high effort: the medium build stands; no change,,,,
+007,detail_place,-22.0,-701.1,24357,4289.8,0.605,0.073,high effort in the repair after placement,,,,
+008,detail_place,-68.2,-5515.6,24377,4285.4,0.604,0.057,trial: placement density 0.62,,,,
+009,detail_place,-32.5,-1225.5,24292,4282.4,0.604,0.066,trial: placement density 0.80; 0.70 stays,,,,
+010,scan_stitch,-216.2,-12387.3,24522,4296.0,0.605,0,floorplan check fails on a DEF with one pin moved and passes once restored,,,,
+011,synthesis,,,23127,3816.2,,,NUM_RESIDENTS 5 against 4 (22542 cells); five is nearest the planned 26000 within the latency bound,,,,
+012,detail_place,-12.0,-672.9,25103,4441.4,0.595,0.096,NUM_RESIDENTS 5: die 88.56 um, 57.2% after the scan swap; four chains of 1545-1546 flops,,,
+013,detail_place,59.7,0.0,,,,,top on a scratch 79.92 um tile view: soft channel blockages let 490 cells into the channels; hard blockages cut around the taps since,,,,
+014,detail_place,-4914.2,-1805664.0,,,,,top: strip regions by instance name found the registers alone and scattered the strips' logic; the strips stay modules in synthesis since,,,,
+015,detail_place,-130.9,-306.8,,,,,top: strips kept as modules; the east strip's reset chain sat whole at the east edge,,,,
+016,detail_place,-59.6,,,,,,top: the reset chains' stages placed along the south strip,,,,
+017,detail_place,-28.6,-68.7,25732,5151.5,0.533,0.029,top on the scratch 79.92 um view with strips down to 6.48 um: only rst_n into the east strip misses; utilization over the strips,,,,
+018,detail_place,-218.8,-1526.0,29745,5593.1,0.526,0.072,top on the tile's 88.56 um abstract and slow view: pitch 95.04 um and die 399.60 x 384.48 um; utilization over the strips,,,,
+019,detail_place,,,,,,,top floorplan check fails on a DEF with a tile moved and turned and a buffer in a channel and passes once restored,,,,
+020,synthesis,,,21679,,,,top: egress reset through three relays and batch done through two in the south strip; command and capture registers at each column's foot; bench passes but for the two reset runs,,,,
+021,detail_place,96.5,0.0,,,,,top: block boxes by hierarchy, relays in the corners, scan enable tree round the strips and strip chains along the U; two scan_en tile pins at 404 ps of slew,,
+022,detail_place,127.5,0.0,,,,,top: tile scan_en wires on M6-M7 and one tie for each row-0 tile; trial route crowded at the egress band (11364 violations foretold),,,,
+023,detail_place,109.6,0.0,28709,5468.3,0.314,0.007,top: east strip 15.12 um and the egress band a row lower; trial route without overflow; die 408.24 x 393.12 um; utilization over the strips,,,,
+024,cts,3.1,0.0,37770,6183.9,0.355,0.002,top: clock tree with an H-tree of its own to the tiles' clock pins (36 ps apart at SS against 90 with the builder's leaves after global routing); the strips' registers 181 ps apart,6.4,,,
+025,detail_route,62.0,0.0,51609,7371.1,0.423,0.057,top: routed with no violation and merged with the tiles; every row filled; row-0 zeros through 74 buffers under a 4.32 um north margin; die 408.24 x 395.28 um; 15286 hold buffers,-0.5,503,0,
+026,cts,-105.8,-31134.4,29122,4773.5,0.640,0.087,tile: first clock tree at 197-207 ps of latency; lane valid pins reach clock-gate enables that are clocked 99 ps early; hold margin 10 ps and 25 ps more on inputs took 3613 hold buffers,0.9,,,
+027,cts,-84.5,-4748.1,27252,4649.3,0.623,0.106,tile: hold margin 5 ps; 10 ps more on inputs against 25 (TNS -30050 ps) and 0 (TNS -4176 ps); 10 kept,1.1,,,
+028,detail_route,-85.0,-5118.3,27789,4684.7,0.628,0.114,tile: routed and filled; first sign-off: setup at SS -69.7 ps at the gate enables and -3.1 ps at south_unload_data; hold at FF 4.4 ps; IR 0.27%; DRC and LVS clean,6.6,,0,
+029,detail_route,-34.7,-3268.5,27038,4634.3,0.621,0.094,tile: clock gates sized from the tree on; WNS at SS -52.8 to -23.4 ps and TNS -1024 to -276 ps by extraction,5.7,,0,
+030,detail_route,-9.0,-586.5,28035,4742.0,0.635,0.077,tile: RTL with lane buffers that load every cycle and a self-clearing unload register; tree of strong SLVT buffers at 160-176 ps against 250-258; sign-off setup at SS -5.9 ps on 41 atom-lane inputs,-0.2,1,0,
+031,detail_route,-7.9,-438.8,27876,4738.6,0.635,0.103,tile: setup margin 20 ps in the repairs after the tree and global routing; sign-off setup at SS +2.0 ps and hold at FF +4.1 ps; IR 0.30%; DRC and LVS clean; only gatesim fails (top's south strip),4.9,1,0,
+032,signoff,2.0,0.0,27876,4738.6,0.635,0.103,tile: whole sign-off SIGNOFF PASS (27 checks); hold at FF +4.1 ps; IR 0.30%,4.1,,0,
+033,own_checks,,,497625,,,0.098,own checks on both routed levels: flat timing, pin offsets, SLVT share, utilization and scan shift all pass; skew 74.3 ps at SS,20.7,,,
+034,signoff,88.2,0.0,51609,7371.1,,0.057,top: whole sign-off; all design checks pass (DRC, LVS, slack, gatesim, IR 0.78%, levels); FAIL on a stale pending row and no recorded figures,3.0,,0,
+035,simulation,,,,,,,"local-sum entries per tile 4 to 8: pairs per cycle with two matches per tile 9.85 to 16.00, one match 5.33 to 8.00",,,,
+036,signoff,0.25,0.0,28980,4934.7,0.629,0.098,"tile: eight local-sum entries, die 90.72 um, ECO stage for hold; whole sign-off SIGNOFF PASS (26 checks), setup at SS +0.25 ps",1.77,,0,2710
+037,top_slack,42.6,0.0,48980,7158.6,,0.060,top on the new tile: reset pin level with the egress band; balanced H-tree to the tiles (hold at FF -11.5 to +6.9 ps); flat timing neighbour hold +13.5 ps,6.9,,0,
+038,signoff,53.8,0.0,51201,7322.3,,0.072,"top: whole sign-off with --record, SIGNOFF PASS (29 checks); IR 0.73%; tile mutants alone 30 of 30",2.1,,0,14470
+039,own_checks,,,,,,0.072,"own checks on both final layouts: flat timing neighbour setup +260.2 ps and hold +12.0 ps, skew 80.6 ps at SS; pins, SLVT, utilization and scan shift pass",12.0,,,
+040,signoff,,,,,,,"make signoff from a fresh clone into an empty build folder: both levels SIGNOFF PASS with record matching runs 036 and 038, own checks 5 of 5; 1 h 26 min",,,,

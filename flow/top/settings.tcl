@@ -98,8 +98,10 @@ set clock_max_skew 30           ;# ps, the sign-off's bound between registers on
 set tile_clock_cell BUFx12f_ASAP7_75t_R
 set tile_clock_leaf_cell BUFx4f_ASAP7_75t_R
 set tile_clock_delay_cells {BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+# The ingress records are port registers, which the sign-off holds within 50 ps of the mean arrival: four levels put
+# them 90 ps early at SS, two about 20 ps.
 set early_gates {
-  u_west.g_ingress*.u_gate.u_icg 4
+  u_west.g_ingress*.u_gate.u_icg 2
   u_east.g_row*.u_force_fifo.g_entry*.u_gate.u_icg 4
 }                               ;# gates taken further up the tree, and how many levels
 set early_leaves {
