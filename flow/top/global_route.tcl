@@ -25,6 +25,9 @@ repair_timing -hold -hold_margin $hold_margin
 if {[info exists hold_cells]} {
   set_dont_use [get_lib_cells $hold_cells]
 }
+# Delay cells drive weakly, and one left a slew over the limit after routing, so slews are mended once more with a
+# margin for the routes to come.
+repair_design -slew_margin 10
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/$stage.congestion_after.rpt
