@@ -406,7 +406,7 @@ The plan started from a tile of 26,000 cells and a top of 14,000, tiles
 excluded, about 430,000 for the array. Synthesis gives 24,290 for the tile
 and 21,558 for the top, so the array has 410,198 cells from synthesis. Layout
 adds buffering to both levels, and the routed array holds
-16 x 27,212 + 30,396 = 465,788 placed cells (tile of run 042, top of run
+16 x 27,212 + 31,084 = 466,476 placed cells (tile of run 042, top of run
 043).
 
 The top's excess over its plan is logic. Its 9,914 flops are fixed by the
@@ -467,16 +467,16 @@ chosen for the row rate and the unload account for the excess. Synthesis
 counts no buffer: scan flops, port buffers, clock gates and the clock tree
 come later.
 
-In the routed top (run 043) the 30,396 cells are 20,929 kept from synthesis,
-991 rebuilt by timing repair, 3,987 hold cells, 2,881 buffers and resized
-drivers of timing and electrical repair, 900 clock tree cells, 529 port
+In the routed top (run 043) the 31,084 cells are 20,696 kept from synthesis,
+1,250 rebuilt by timing repair, 4,695 hold cells, 2,838 buffers and resized
+drivers of timing and electrical repair, 897 clock tree cells, 529 port
 buffers, 119 cells of the scan stitch (enable tree, port buffers, 60 lockup
 latches between clock branches and four at the chain ends) and 60 ties and
 their drivers. The tile's 27,212 cells (run 042) are 22,383 kept from
 synthesis, 1,722 rebuilt by timing repair, 603 hold buffers, 1,172 repair
 buffers, 721 port buffers, 421 clock tree cells and 190 cells of the scan
 stitch (178 lockup latches between clock branches, four at the chain ends
-and the port buffers). So 8,476 of the top's 30,396 cells, and 3,107 of the
+and the port buffers). So 9,138 of the top's 31,084 cells, and 3,107 of the
 tile's 27,212, are buffering and clocking rather than logic.
 
 Clock, reset and test
@@ -496,15 +496,15 @@ Clock, reset and test
   of the array is held within 100 ps by our own flat-timing script.
 - The builder reaches a clock gate as it reaches a register and builds the
   gate's branch below it, and balances the strips against the latest
-  register of the tiles' views. Four steps bring the registers that meet
-  across a boundary closer (run 041): three delay cells ahead of the
-  H-tree's root, added after the strips are balanced, move every tile later
-  by the same step; the gates of the ingress records take the clock two
-  levels further up the tree (the port registers must stay within 50 ps of
-  the mean arrival), those of the force FIFO entries four, and the column
-  capture registers' leaves one level, since all of them are written
-  straight from pins; and the clock nets keep to M4 to M7, whose resistance
-  the tree's estimates assume. Hold repair uses the kit's delay cells.
+  register of the tiles' views. Registers written straight from pins are
+  clocked earlier (run 041): the gates of the ingress records take the clock
+  two levels further up the tree (these port registers must stay within
+  50 ps of the mean arrival), those of the force FIFO entries one level, and
+  the column capture registers' leaves one level. Each such step widens the
+  array's skew, which must stay within 100 ps, so the steps stop there; delay
+  cells ahead of the H-tree's root, which the flow can add, are left out for
+  the same reason. The clock nets keep to M4 to M7, whose resistance the
+  tree's estimates assume, and hold repair uses the kit's delay cells.
 - ``rst_n`` is registered in the west strip, stretched to at least eight
   cycles and carried along each row through one register in every tile. The
   east and south strips take it through a chain of equal depth. The egress

@@ -122,11 +122,33 @@ settings gave 3,769 hold cells and 30,372 placed cells, and the top's
 sign-off then missed the slew limit of the row-0 tiles' column bus inputs
 (32 pins, 0.370 ns against 0.314 ns at SS): their zeros came from buffers in
 the strips over wires of 150 to 190 um. Those buffers now stand at the north
-ends of the channels, next to the pins. With column 1's ties on shorter runs
-from the strips instead, one draw gave 2,374 hold cells, but the slew stayed
-over the limit. Two and four delay cells on the final placement gave 3,503
-and 3,329 hold cells against 3,987 with three, within the spread between
-draws, so the flow keeps three.
+ends of the channels, next to the pins (run 043).
+
+The flat timing of the own checks then measured the array's skew on that
+layout (three delay cells, the force FIFO gates four levels up, 3,837 hold
+cells): 174.3 ps at SS, from 368.6 ps at a lockup latch on a force FIFO
+branch to 542.8 ps inside ``u_tile_r3_c0``, against the 100 ps that the
+requirements allow. Every step that moves a register group to meet the
+tiles widens that spread. Two layouts within the limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - delay cells, force FIFO levels
+     - hold cells
+     - skew at SS, FF
+     - sign-off checks
+   * - none, one
+     - 4,695
+     - 63.9 ps, 40.1 ps
+     - slack, electrical and clocks pass
+   * - one, one
+     - 3,221
+     - 85.2 ps, 48.5 ps
+     - slew over the limit at some pins
+
+The flow keeps the first: no delay cells, the ingress gates two levels up,
+the force FIFO gates one and the capture leaves one.
 
 Final layout
 ------------
@@ -136,65 +158,64 @@ Final layout
 
    * - class
      - run 038 layout
-     - run 043 layout
+     - final layout
    * - from synthesis
      - 22,056
-     - 20,929
+     - 20,696
    * - logic rebuilt by timing repair
      - 47
-     - 991
+     - 1,250
    * - hold cells
      - 14,470
-     - 3,987
+     - 4,695
    * - buffers and resized drivers of timing and electrical repair
      - 13,135
-     - 2,881
+     - 2,838
    * - clock tree
      - 827
-     - 900
+     - 897
    * - port buffers, ties, scan stitch
      - 666
      - 708
    * - placed cells
      - 51,201
-     - 30,396
+     - 31,084
 
-Before hold repair, 108 ends missed hold at the tree stage and 381 at the
+Before hold repair, 358 ends missed hold at the tree stage and 1,435 at the
 global route (``top_cts.hold_classes.txt`` and
-``top_global_route.hold_classes.txt``; at the global route 281 of them
-between the tiles and the strips, 98 behind clock gates). The repairs added
-3,987 hold cells, all of which stand in the routed top. By the register or
-pin that each chain of them serves:
+``top_global_route.hold_classes.txt``; at the global route 1,385 of them
+between the tiles and the strips, the tiles' registers arriving at 171 ps
+and the strips' at 287 ps on average at FF). The repairs added 4,695 hold
+cells, all of which stand in the routed top. By the register or pin that
+each chain of them serves:
 
 .. list-table::
    :header-rows: 1
 
    * - ends served
      - hold cells
-   * - column capture registers, from the row-3 tiles
-     - 1,138
    * - force FIFO entries, from the column-3 tiles
-     - 622
-   * - column-0 tiles' atom lane inputs, from the west strip's launch registers
-     - 467
-   * - egress skid and egress registers, from the force FIFO entries
-     - 602
+     - 2,335
+   * - column capture registers, from the row-3 tiles
+     - 1,461
    * - ingress records, from the ports
-     - 87
+     - 417
+   * - unload FIFO entries, from the capture registers
+     - 168
    * - other logic in the strips
-     - 1,071
+     - 314
 
 What is left
 ------------
 
-The aim of at most 2,000 hold buffers is missed: 3,987 stand in the signed-off
-top, and draws of the same flow gave 2,374 to 4,517. The aim of at most
-33,000 placed cells is met with 30,396. The hold cells serve registers on both sides of
-the boundaries between the strips and the tiles, and the chains of register
-groups behind them. The cause is one: the strips' tree is 17 levels deep from
-the west edge's clock pin around the U of the strips, 250 to 330 ps at FF,
-and each register group that is moved to meet the tiles passes the
-difference to the group after it. The delay ahead of the tile branch
-trades the column-0 inputs against the column-3 and row-3 outputs. A tree
-whose trunk reaches the strips from the array's middle, as the tiles'
+The aim of at most 2,000 hold buffers is missed: 4,695 stand in the final
+top. Without the array's skew limit, draws of the same flow gave 2,374 to
+4,517. The aim of at most 33,000 placed cells is met with 31,084, and the
+array's skew is 63.9 ps at SS. Nine in ten of the hold cells serve the
+registers that the column-3 and row-3 tiles write in the east and south
+strips. The cause is one: the strips' tree is 17 levels deep from the west
+edge's clock pin around the U of the strips, 250 to 330 ps at FF, and
+reaches the east and south strips after the tiles' boundary registers. The
+skew limit leaves too little room to move either side by delay alone. A
+tree whose trunk reaches the strips from the array's middle, as the tiles'
 H-tree does, would cut that depth; it is not built.

@@ -282,7 +282,7 @@ def reach(tile, net):
 
 
 def trace_chain(tile, settings, chain, failures, chained):
-    """Follow a chain from scan_in through its flops to a lockup latch and scan_out; return its length."""
+    """Follow a chain from scan_in through its flops and lockup latches to scan_out; return its flop count."""
     lockup = settings["lockup_master"]
     scan_out = ("PIN", f"{settings['scan_out']}[{chain}]")
     net = tile.net_of.get(("PIN", f"{settings['scan_in']}[{chain}]"))
@@ -300,10 +300,15 @@ def trace_chain(tile, settings, chain, failures, chained):
             length += 1
             net = tile.net_of.get((flop, "QN"))
         elif len(latches) == 1 and not scan_loads and length:
-            if scan_out in reach(tile, tile.net_of.get((latches[0], "Q"))):
+            # A lockup latch between two clock branches passes the chain on; the last one reaches scan_out.
+            latch_output = tile.net_of.get((latches[0], "Q"))
+            if scan_out in reach(tile, latch_output):
                 return length
-            failures.append(f"chain {chain} ends in {latches[0]}, which does not reach scan_out[{chain}]")
-            return None
+            if latches[0] in chained or not any(pin == "SI" for _, pin in reach(tile, latch_output)):
+                failures.append(f"chain {chain} ends in {latches[0]}, which does not reach scan_out[{chain}]")
+                return None
+            chained.add(latches[0])
+            net = latch_output
         else:
             failures.append(f"chain {chain} stops after {length} flops at net {net}: "
                             f"{len(scan_loads)} scan inputs and {len(latches)} lockup latches follow")

@@ -151,8 +151,9 @@ set ::clock_tree_built 1
 # TILE BRANCH DELAY
 # The tree builder brings the strips' registers level with the latest register inside the tiles, by the tiles'
 # timing views, but the tiles' boundary registers sit early in the tile's own spread, so the lanes from the tiles
-# into the strips miss hold. A few cells ahead of the branch's root, added once the strips are balanced, move every
-# tile by the same step and leave the paths between tiles as they are.
+# into the strips miss hold. Cells ahead of the branch's root, added once the strips are balanced, move every tile by
+# the same step and leave the paths between tiles as they are. Each also widens the array's skew, so the settings
+# may name none.
 set delay_input [$root findITerm A]
 set upstream [$delay_input getNet]
 $root setDoNotTouch 0

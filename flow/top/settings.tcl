@@ -97,12 +97,13 @@ set clock_wire_layer M5         ;# 19 ohm/um against the platform's 51 for clock
 set clock_max_skew 30           ;# ps, the sign-off's bound between registers on port paths
 set tile_clock_cell BUFx12f_ASAP7_75t_R
 set tile_clock_leaf_cell BUFx4f_ASAP7_75t_R
-set tile_clock_delay_cells {BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+set tile_clock_delay_cells {}    ;# none: each cell moves the tiles 15 ps at SS, where the array's 100 ps of skew has no room
 # The ingress records are port registers, which the sign-off holds within 50 ps of the mean arrival: four levels put
-# them 90 ps early at SS, two about 20 ps.
+# them 90 ps early at SS, two about 20 ps. Four levels for the force FIFO entries took the array's skew to 174 ps at
+# SS, against 100 ps.
 set early_gates {
   u_west.g_ingress*.u_gate.u_icg 2
-  u_east.g_row*.u_force_fifo.g_entry*.u_gate.u_icg 4
+  u_east.g_row*.u_force_fifo.g_entry*.u_gate.u_icg 1
 }                               ;# gates taken further up the tree, and how many levels
 set early_leaves {
   u_south.g_column*.captured* 1
