@@ -404,7 +404,7 @@ Size
 
 The plan started from a tile of 26,000 cells and a top of 14,000, tiles
 excluded, about 430,000 for the array. Synthesis gives 24,290 for the tile
-and 21,558 for the top, so the array has 410,198 cells from synthesis. Layout
+and 21,436 for the top, so the array has 410,076 cells from synthesis. Layout
 adds buffering to both levels, and the routed array holds
 16 x 27,212 + 31,084 = 466,476 placed cells (tile of run 042, top of run
 043).
@@ -426,23 +426,23 @@ a multiplexer as wide as the entry:
      - 4,136
      - eight entries of 128 bits and their counts
    * - row launchers, four rows
-     - 6,402
+     - 6,299
      - 532
      - read multiplexers of the row FIFOs, launch registers, credits
    * - ingress registers and west strip control
-     - 587
+     - 585
      - 273
      - two 128-bit records, ready, reset stretch
    * - force FIFOs, four rows
-     - 3,117
+     - 3,114
      - 1,836
      - four entries of 113 bits each, read multiplexers
    * - egress stage and east strip merge
-     - 1,897
+     - 1,890
      - 527
      - egress and skid registers, two-record merge
    * - unload FIFO
-     - 3,260
+     - 3,258
      - 1,835
      - four entries of four column words
    * - column capture registers
@@ -453,16 +453,16 @@ a multiplexer as wide as the entry:
      - 144
      - 52
      - command, capture tracking
-   * - south strip control and relays
-     - 1,501
+   * - south strip control, relays and ties
+     - 1,502
      - 247
      - output register, reset and batch-done relays, ties
    * - total
-     - 21,558
+     - 21,436
      - 9,914
      -
 
-The row launchers' read multiplexers (6,402 cells) and the FIFO depths
+The row launchers' read multiplexers (6,299 cells) and the FIFO depths
 chosen for the row rate and the unload account for the excess. Synthesis
 counts no buffer: scan flops, port buffers, clock gates and the clock tree
 come later.
