@@ -528,3 +528,11 @@ Clock, reset and test
   between neighbours. The plan asked for 25 ps, but each picosecond of it
   costs about 2.5 ps of setup at SS on the lane inputs (run 027); flat
   timing across both levels judges what is left.
+- The tile signs off its inputs at a minimum input delay of 0 ps against its
+  own mean clock arrival, and keeps 2.3 ps of hold at FF there (run 043).
+  In flat timing the smallest hold margin of any neighbour path is 35.6 ps
+  (the atom credit from ``u_tile_r0_c2`` to ``u_tile_r0_c1``, run 044). The
+  budget is safe because a real neighbour launches from a register: its
+  clock-to-output and output path stand where the budget assumes 0 ps, and
+  flat timing, which counts the skew between the two tiles' clocks, still
+  leaves those 35.6 ps.
