@@ -39,3 +39,6 @@ run,last_stage,wns_ps,tns_ps,cells,cell_area_um2,utilization,slvt_share,change,h
 038,signoff,53.8,0.0,51201,7322.3,,0.072,"top: whole sign-off with --record, SIGNOFF PASS (29 checks); IR 0.73%; tile mutants alone 30 of 30",2.1,,0,14470
 039,own_checks,,,,,,0.072,"own checks on both final layouts: flat timing neighbour setup +260.2 ps and hold +12.0 ps, skew 80.6 ps at SS; pins, SLVT, utilization and scan shift pass",12.0,,,
 040,signoff,,,,,,,"make signoff from a fresh clone into an empty build folder: both levels SIGNOFF PASS with record matching runs 036 and 038, own checks 5 of 5; 1 h 26 min",,,,
+041,top_signoff_checks,48.4,0.0,31084,5622.3,,0.017,"top clock and hold: strip chains by clock branch with lockup latches, crosstalk cures off, clock nets on M4 to M7, ingress and force FIFO gates and capture leaves taken up the tree, delay cells for hold repair; hold cells 14,470 to 4,695 (aim 2,000 missed), cells 51,201 to 31,084, array skew 63.9 ps at SS",7.3,,0,4695
+042,tile_slack,2.57,0.0,27212,4856.6,0.619,0.111,"tile chains by clock branch with lockup latches; hold buffers 2,710 to 603, cells 28,980 to 27,212; sign-off slack at SS +2.57 ps and hold at FF +2.26 ps",2.26,,0,603
+043,signoff,2.57,0.0,27212,4856.6,0.619,0.111,"tile whole sign-off with --record, SIGNOFF PASS (27 checks); top fixed for the row-0 ties' slew, the ingress port skew, a delay cell's slew and the array's skew (174.3 to 63.9 ps), its figures recorded by an --only run",2.26,,0,603

@@ -36,9 +36,24 @@ foreach inst [$block getInsts] {
 }
 
 # NETLIST FOR THE EQUIVALENCE CHECK
-# Scan outputs have no counterpart in the RTL, and taps no function.
+# Scan outputs have no counterpart in the RTL, and taps no function. The lockup latches between clock branches feed
+# only scan inputs, which the check holds unused, but as state of their own they leave the registers unpaired; in
+# this copy each becomes a wire.
 foreach chain $scan_chains {
   odb::dbBTerm_destroy [$block findBTerm $scan_out\[$chain\]]
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^scan_lockup_\d+_\d+$} [$inst getName]]} {
+    continue
+  }
+  set input [[$inst findITerm D] getNet]
+  set output [[$inst findITerm Q] getNet]
+  odb::dbInst_destroy $inst
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
 }
 file mkdir [file dirname $::env(EQUIV_NETLIST)]
 write_verilog -remove_cells $tap_master $::env(EQUIV_NETLIST)
