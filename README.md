@@ -9,78 +9,67 @@ strip unloads at the end of a batch. The block is hardened in ASAP7 at
 1.0 GHz as two levels: `pia_tile`, placed sixteen times, and `pia_top` with
 its west, east and south strips.
 
-![Routed tile](doc/pictures/pia_tile_routed.png)
+![Routed top](doc/pictures/pia_top_routed.png)
 
-*The routed tile, 90.72 um square (run 036). Lanes enter on the west edge and
-leave on the east edge on M4; the column bus and unload command cross north
-to south on M5. The placed top is in doc/pictures/pia_top_placed.png.*
+*The routed top, 410.40 x 397.44 um (run 043): sixteen tiles with the west
+strip (ingress and row FIFOs), the east strip (force FIFOs and egress) and
+the south strip (unload). The routed tile is in
+doc/pictures/pia_tile_routed.png.*
 
-## Status
+## Release 1.0
 
-Both levels are signed off. The tile's whole sign-off run gives SIGNOFF PASS
-(run 036, layout of commit 00c4f72), and so does the top's (run 038, layout
-of commit e5716f4). Both ran with --record, so runs/signoff.csv holds the
-figures of both, and signoff/pending is empty. The project's own checks pass
-on both final layouts (run 039). `make signoff` in a fresh clone, from an
-empty build folder, repeats all of it with the same figures (run 040).
+Release 1.0 is commit d3c86e6. A fresh clone of it, built into an empty
+build folder with `make signoff SIGNOFF_FLAGS=--release` (run 044), gives
+SIGNOFF PASS at both levels under the release bars, with every figure within
+2% of runs/signoff.csv. Four of the five own checks passed in that run; the
+scan shift stopped on the top's chain 0, which passes 17 repair buffers
+between the last tile and its port, one more than the check followed. With
+the bound raised (commit 3646570) it passed on the same netlist: 20 of 20
+chains. signoff/pending is empty. What stays open are aims and weaknesses
+that no locked limit holds, listed below. The commits after d3c86e6 change
+documents, the netlist copy of CI's own equivalence check and the scan shift
+check's bound, none of the build.
 
-A second review of the plan raised four cases (doc/design_review.rst, items
-9 to 12). Two needed RTL changes after the freeze: eight local-sum entries
-per tile, so that a row keeps one atom every two cycles with two matches per
-tile (the array gave 9.85 pairs per cycle with four), and the egress valid
-bits on `rst_n` straight from the pin, so that the egress offers nothing
-after an edge that samples it low. Both levels were rebuilt from RTL. The
-tile grew one step of the grid, to 90.72 um, and the top keeps its pitch and
-die with narrower channels.
+What the release closes, and what it leaves open, is in doc/release.rst and
+in the open items below. Every figure names the run in runs/ that made it
+(runs/runs.csv, the records beside it, and runs/signoff.csv for the sign-off
+command's recorded figures), and the commit of that run's layout.
 
-Figures name the run in runs/ that made them (runs/runs.csv and the records
-beside it). Bench, coverage and mutant figures come from the sign-off runs
-036 and 038.
-
-| target | limit | measured | source |
-|---|---|---|---|
-| pairs per cycle, every slot and exactly two slots per tile | at least 15.9 | 16.00 and 16.00 (one slot: 8.00, floor 7.95) | bench `workload` |
-| latency, ingress to egress | at most 28 cycles | 28 (unmatched atoms 13) | bench `latency` |
-| bench runs on the RTL | all | 12 of 12 | sign-off `bench` |
-| coverage, lines and branches | 90% | 100%, 100% | sign-off `coverage` |
-| mutants caught | 85% of all, 70% of control | tile 30 of 30 and 18 of 20 (run 038), top 30 of 30 and 18 of 20 | sign-off `mutants` |
-| tile cells, synthesis | planned 26,000 | 24,290 (N = 5, eight local-sum entries) | run 036 |
-| top cells, tiles excluded, synthesis | planned 14,000, ceiling 28,000 | 21,558 | run 038 |
-| tile setup at SS, hold at FF, 5% OCV | met | +0.25 ps, +1.77 ps | run 036 |
-| top setup at SS, hold at FF | met | +53.8 ps, +2.1 ps | run 038 |
-| tile port skew, clock slew at TT | 50 ps, 60 ps | 6.3 ps, 32.8 ps | run 036 |
-| skew across the array | at most 100 ps | 80.6 ps at SS, 54.2 ps at FF | own check `flat-timing`, run 039 |
-| neighbour-path slacks | met | worst setup +260.2 ps, worst hold +12.0 ps at FF | own check `flat-timing`, run 039 |
-| static IR drop | 1.0% tile, 2.0% top | tile 0.29%, top 0.61% VDD and 0.73% VSS | run 036, run 038 |
-| SLVT share | at most 35% | tile 9.8%, top 7.2% | own check `vt-share`, run 039 |
-| tile utilization after scan swap | 58% | 57.2% (62.9% routed) | own check `utilization`, run 039 |
-| tile side, pitch, channels | 2.16 um grid, 8.64 um grid, at most 10 um | 90.72 um, 95.04 um, 4.32 um | own check `pin-offsets`, run 039 |
-| facing pin offset | 0 | 0.000 um on 4,464 pairs | own check `pin-offsets`, run 039 |
-| scan shift through every chain | all | 4 of 4 tile, 20 of 20 top | own check `scan-shift`, run 039 |
-| DRC, LVS | clean | both levels clean | run 036, run 038 |
-
-## RTL freeze
-
-The RTL was frozen at the first landing. Changes since then name their
-reason in the commit: the local-sum depth (commit e89e53f, run 035) and the
-egress reset (commit b06aeae), both from the second review. The outlines
-now:
-
-| item | value |
-|---|---|
-| tile cell area after the scan swap | 4,483.3 um2 (4,004.5 um2 from synthesis, 24,290 cells) |
-| tile side at 58% on the 2.16 um grid | 90.72 um, core 88.56 um with 1.08 um margins (88.56 um at freeze) |
-| tile pitch on the 8.64 um grid | 95.04 um, channels 4.32 um (6.48 um at freeze) |
-| top die | 408.24 x 395.28 um, west, east and south strips 15.12 um |
+| target | limit | measured | run | commit |
+|---|---|---|---|---|
+| pairs per cycle, every slot and exactly two slots per tile | at least 15.9 | 16.00, each batch held to its floor (one slot: 7.95) | 044, bench `workload` | d3c86e6 |
+| latency, ingress to egress | at most 28 cycles | 28 | 044, bench `latency` | d3c86e6 |
+| bench runs on the RTL | all | 12 of 12, and the tile's 4 column-0 runs | 044 | d3c86e6 |
+| coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 100% | 044 | d3c86e6 |
+| mutants caught, all and control | 85%, 70% | tile 30 of 30 and 19 of 20, top 30 of 30 and 19 of 20 | 044 | d3c86e6 |
+| tile cells, synthesis and placed | planned 26,000 | 24,290 and 27,212 (603 hold buffers) | 042, 044 | 121d1bd |
+| top cells, tiles excluded, synthesis | planned 14,000, ceiling 28,000 | 21,436 | 043, 044 | e9ad855 |
+| top placed cells and hold cells | aims: 33,000 and 2,000 | 31,084 and 4,695 (hold aim missed) | 041, 043 | e9ad855 |
+| die areas | tile at most 8,230.2 um2, top at most 163,110 um2 | 8,230.1 um2 and 163,109 um2 | 044 | d3c86e6 |
+| tile setup at SS, TT, FF (5% OCV) | met | +2.57, +53.5, +65.9 ps | 043, 044 | 121d1bd |
+| tile hold at SS, TT, FF | met | +14.7, +7.5, +2.26 ps | 043, 044 | 121d1bd |
+| top setup at SS, TT, FF | met | +48.4 ps, +181.2 ps, +253.6 ps | 044 | d3c86e6 |
+| top hold at SS, TT, FF | met | +25.0 ps, +12.8 ps, +7.3 ps | 044 | d3c86e6 |
+| port skew at SS, clock slew at TT | 50 ps, 60 ps | tile 5.3 ps and 36.8 ps, top 32.2 ps and 24.6 ps | 044 | d3c86e6 |
+| skew across the array | at most 100 ps | 63.9 ps at SS, 40.1 ps at FF | 044, own `flat-timing` | d3c86e6 |
+| neighbour-path slacks in flat timing | met | worst setup +285.8 ps at SS, worst hold +35.6 ps at FF | 044, own `flat-timing` | d3c86e6 |
+| static IR drop | 1.0% tile, 2.0% top | tile 0.31% VDD and 0.32% VSS, top 0.62% VDD and 0.74% VSS | 044 | d3c86e6 |
+| power, workload at TT | | tile 10.52 mW, top with its tiles 177.0 mW | 044 | d3c86e6 |
+| SLVT share | at most 35% | tile 11.1%, top 1.7%, array 10.5% | 044, own `vt-share` | d3c86e6 |
+| tile utilization after scan swap | 58% | 57.2% | 044, own `utilization` | d3c86e6 |
+| tile side, pitch, channels | 2.16 um grid, 8.64 um grid, at most 10 um | 90.72 um, 95.04 um, 4.32 um | 044, own `pin-offsets` | d3c86e6 |
+| facing pin offset | 0 | 0.000 um on 4,464 pairs | 044, own `pin-offsets` | d3c86e6 |
+| scan shift through every chain | all | 4 of 4 tile, 20 of 20 top | 044, own `scan-shift` with the bound of commit 3646570 | d3c86e6 |
+| DRC, LVS | clean | both levels clean (DRC sampled, LVS without devices) | 044 | d3c86e6 |
 
 ## Using it
 
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: model and unit tests, the four-state reset run, the function checks of both levels (bench, coverage, mutants) with the sign-off command, the tile through global placement with its checks, equivalence and early sign-off, and the top's synthesis with its early sign-off |
-| `make` | the hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF; the top in a make of its own once the tile's views exist |
-| `make top-gds` | the top from RTL to the merged GDS, on the tile's views |
-| `make signoff` | both levels from the checkout to GDS, the sign-off command on each, then the own checks |
+| `make` | the views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF; the top in a make of its own once the tile's views exist |
+| `make handoff` | the views and the stand-alone SDC of each mode for both levels, gathered in build/handoff/ with a manifest of sizes, checksums, commit and sign-off verdicts (doc/integration.rst) |
+| `make signoff` | both levels from the checkout to GDS, the sign-off command on each, then the own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make own-checks` | flat timing, pin offsets and channels, SLVT share, utilization and the scan shift |
 
 The project needs the installed `signoff` command (its sign-off), OpenROAD,
@@ -91,39 +80,40 @@ they run. `build/` is the work area.
 
 ## Open items
 
-- Timing margins are thin at both levels: the tile meets setup at SS by
-  0.25 ps and hold at FF by 1.77 ps after its ECO stage (run 036), and the
-  top meets hold at FF by 2.1 ps (run 038). The tile's inputs keep 1.8 ps of
-  hold rather than the 10 ps that the flow aims at for the skew between
-  neighbour tiles, so the top's balanced tree to the tiles carries that
-  margin now (run 037).
-- Hold repair in the top adds about 13,700 buffers (13,655 on the layout of
-  run 037: 5,921 in chains, 3,858 ahead of west-strip registers, 2,225 of
-  the south strip's and 1,575 of the east strip's), because the strips'
-  gated and ungated registers spread in clock arrival (run 024). The top
-  holds 51,201 placed cells against 21,558 from synthesis; a tree that
-  balances the strips' gated branches would remove most of them.
-- The top's synthesized logic, 21,558 cells, is over the planned 14,000
-  (the ceiling is 28,000); the row FIFOs alone are 4,096 flops.
-- Mutants that survive: the tile's stuck column-0 term of the west force
-  valid, which the top holds at zero by tying column 0's west force pins;
-  the pair pipeline's slot register reset in one tile, which changes
-  nothing at the ports in any run and is likely equivalent; and the unload
-  sequencer's issued-all flag, which delays the BATCH_END record by one
-  cycle, a timing that the interface does not bound. The reservation test
-  of a tile's first pair survived the tile's recorded run (036); the stalls
-  run now catches it, as the tile's mutation check alone showed (run 038).
-- DRC reads a sample of windows, as the sign-off command does for large dies
-  (36 of 100 windows in the tile, 336 of 1,680 in the top); LVS traces metal to pins and extracts no devices,
-  since the kit has no LVS deck; the kit has no antenna rules.
+- The top's hold repair keeps 4,695 delay cells against the aim of 2,000
+  (run 041). Chains stitched by clock branch, the router's crosstalk cures
+  turned off, clock nets kept on M4 to M7 and registers written from pins
+  clocked a level or two earlier took the top from 51,201 placed cells and
+  14,470 hold buffers to 31,084 and 4,695. The rest stands between the
+  tiles and the east and south strips, which the strips' 17-level tree
+  reaches after the tiles' boundary registers; moving either side further
+  widened the array's skew past 100 ps (174.3 ps at SS, run 043). A trunk to
+  the strips from the array's middle is the next step and is not built.
+- Timing margins are thin in the tile: setup at SS +2.57 ps and hold at FF
+  +2.26 ps (runs 043 and 044).
+- Two mutants survive, both equivalent at the ports they are judged at:
+  the tile's stuck column-0 term of the west force valid (survivor 104 of
+  the tile's draw) and the reset of one tile's slot register in the top's
+  draw (survivor 103). doc/design_review.rst gives the argument and the
+  runs for each.
+- DRC reads a sample of windows, as the sign-off command does for large
+  dies, LVS traces metal to pins and extracts no devices, since the kit has
+  no LVS deck, and the kit has no antenna rules.
+- No check measures the offset between the top's scan ports and the tile
+  pins they face.
 - CI synthesizes the top but does not place it, since its layout needs the
-  routed tile's views; `make ci-top` runs the top's placement checks outside
-  CI.
+  routed tile's views; `make ci-top` runs the top's placement checks
+  outside CI. CI failed on the release commit in one step: its own
+  equivalence check of the stitched tile was inconclusive with the new
+  lockup latches. Commit bbffc47 turns them into wires in the check's copy
+  of the netlist, and CI passes 12 of 12 steps there.
 
 ## Documents
 
-- doc/interface.rst: ports, records, arithmetic, order rules, reset, latency.
-- doc/plan.rst: the implementation plan, stage map, tile ports, floorplan and clocking.
-- doc/design_review.rst: the findings of both reviews and the runs that cover them.
+- doc/interface.rst: ports, records, arithmetic, order rules, reset, unload pace, latency.
+- doc/plan.rst: the implementation plan, stage map, tile ports, floorplan, size and clocking.
+- doc/integration.rst: what the node chip's integration needs: views, pins, clock, reset, scan, power and hand-off figures.
+- doc/design_review.rst: the findings of the three reviews and the runs that cover them.
+- doc/release.rst: what release 1.0 contains, how it was built and judged, and its known limits.
 - runs/: the table of runs and a record of each run that decided something.
 - signoff/pending: every check that has not passed yet, with its figure.
