@@ -81,3 +81,31 @@ HOME passed 11 of 12 steps: the own equivalence check of the stitched tile
 was inconclusive with the lockup latches between clock branches. Commit
 bbffc47 makes them wires in the check's copy of the netlist, and CI passed
 12 of 12 steps there in 16 minutes.
+
+The hand-off manifest (``make handoff`` in the clone, at commit 3646570, whose
+build inputs are those of d3c86e6: 22 views, the work tree clean, each level
+judged PASS by the report that read its DEF and GDS); file, bytes, the head
+of its SHA-256 and the verdict::
+
+    pia_tile.gds            42,707,608  0e41e15272b0c787  PASS
+    pia_tile.lef               126,520  b7b47bc0e3d8dbf0  PASS
+    pia_tile.v               3,609,701  f321d9f881f7783e  PASS
+    pia_tile_SS.lib          1,991,904  832aaef7abfd9f3f  PASS
+    pia_tile_SS.spef        29,174,234  79eb91b144dd1f81  PASS
+    pia_tile_TT.lib          2,031,818  97c99d677339a7c9  PASS
+    pia_tile_TT.spef        29,174,277  150570dff9a37b6b  PASS
+    pia_tile_FF.lib          2,030,558  d371fc377e82057a  PASS
+    pia_tile_FF.spef        29,174,361  72d25fe9c6669904  PASS
+    pia_tile_func.sdc          333,577  69f3541e49b93e39  PASS
+    pia_tile_shift.sdc         334,440  a337e593f98c7dd9  PASS
+    pia_top.gds            155,192,466  502eedc0f8c11f7c  PASS
+    pia_top.lef              7,083,194  a28124e64d5fe7c1  PASS
+    pia_top.v                7,703,525  a41054dd09d5eb61  PASS
+    pia_top_SS.lib           1,554,122  2fb6b4eed1d4920e  PASS
+    pia_top_SS.spef         66,460,055  865961a62cb60f64  PASS
+    pia_top_TT.lib           1,532,948  5b61e369b86b8545  PASS
+    pia_top_TT.spef         66,460,192  012e852f9101c9fc  PASS
+    pia_top_FF.lib           1,490,682  3d743007d79ae8f6  PASS
+    pia_top_FF.spef         66,460,205  e3b9dd2132c36a90  PASS
+    pia_top_func.sdc           277,931  c0309f1753658f4d  PASS
+    pia_top_shift.sdc          277,696  b8d6b17df963343f  PASS
