@@ -108,6 +108,10 @@ they run. `build/` is the work area.
   lockup latches. Commit bbffc47 turns them into wires in the check's copy
   of the netlist, and CI passes 12 of 12 steps there.
 
+- The clean `make signoff` ran on the release commit d3c86e6 (run 044). The
+  commits after it change two check scripts and documents, and no build
+  input; the whole run was not repeated on them.
+
 ## Documents
 
 - doc/interface.rst: ports, records, arithmetic, order rules, reset, unload pace, latency.
