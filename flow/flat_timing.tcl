@@ -129,6 +129,31 @@ dict for {group missing} $unclocked {
   }
 }
 
+# WHOLE DESIGN
+# The worst path of all, and the worst that ends inside a tile: a block's own paths can time worse here, with the
+# top's clock at its pin, than in the block's sign-off alone.
+proc worst_path {scope paths} {
+  set worst ""
+  foreach path $paths {
+    if {$worst eq "" || [$path slack] < [$worst slack]} {
+      set worst $path
+    }
+  }
+  if {$worst eq ""} {
+    error "flat timing: no timed path for $scope"
+  }
+  puts $::figures [join [list worst $scope [format %.2f [expr {[$worst slack] * 1e12}]] \
+    [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]] \t]
+}
+worst_path all [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+set tile_ends {}
+foreach pin [all_registers -data_pins] {
+  if {[regexp {^u_tile_r\d+_c\d+/} [get_full_name $pin]]} {
+    lappend tile_ends $pin
+  }
+}
+worst_path tiles [find_timing_paths -path_delay $delay -to $tile_ends -group_path_count 1 -endpoint_path_count 1]
+
 # ANNOTATION
 set unannotated ""
 set report [open $annotation_report]

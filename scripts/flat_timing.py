@@ -1,8 +1,12 @@
 #!/usr/bin/env python3
 """Times the top with every tile's netlist linked in, setup at SS and hold at FF, each in a session of its own, and
-judges the paths between neighbouring tiles and the clock skew over all registers of the array. Seen to fail once on
+judges the paths between neighbouring tiles, the worst path of the whole design and of the tiles' own paths, and the
+clock skew over all registers of the array. Seen to fail once on
 build/checks/bad/pia_top_fast.sdc, the top's constraints with a 150 ps clock: "setup on atom_lane r0c0 -> r0c1 is
--177.6 ps".
+-177.6 ps". The whole-design figures were seen to fail once on build/checks/bad/pia_top_hold30.sdc, the top's
+constraints with 30 ps of hold uncertainty in place of 8, on the layouts of release 1.0: "hold at FF on any path is
+-17.7 ps, from scan_in[12] to u_tile_r3_c0/u_pipe.scaled_low4[1][22]$_DFF_P_/SI", while every neighbour path still
+passed (worst hold +13.6 ps).
 """
 
 import argparse
@@ -26,6 +30,8 @@ LINKS = {
     "command": ("unload command", "north"),
 }
 LINK_COUNT = 12
+# Worst paths over the whole flat design: every path, and those that end inside a tile.
+WHOLE = {"all": "flat", "tiles": "tile_internal"}
 
 
 def short(tile):
@@ -73,6 +79,7 @@ def level_inputs(result, arguments, level):
 def read_figures(path):
     links = {}
     arrivals = {}
+    worst = {}
     annotation = None
     ended = False
     with open(path) as text:
@@ -89,6 +96,8 @@ def read_figures(path):
                         "count": int(fields[2]), "unclocked": int(fields[3]),
                         "low": None if fields[4] == "-" else float(fields[4]), "low_pin": fields[5],
                         "high": None if fields[6] == "-" else float(fields[6]), "high_pin": fields[7]}
+                elif fields[0] == "worst" and len(fields) == 5 and fields[1] in WHOLE:
+                    worst[fields[1]] = {"slack": float(fields[2]), "start": fields[3], "end": fields[4]}
                 elif fields[0] == "annotation" and len(fields) == 3:
                     annotation = (int(fields[1]), int(fields[2]))
                 elif fields == ["end"]:
@@ -97,11 +106,11 @@ def read_figures(path):
                     raise ValueError("unknown record")
             except ValueError as error:
                 raise ParseError(f"{path}:{number}: can't read '{line.strip()}' ({error})")
-    if not ended or annotation is None or not arrivals:
+    if not ended or annotation is None or not arrivals or set(worst) != set(WHOLE):
         raise ParseError(f"{path}: the session's figures are incomplete")
     if len(links) != LINK_COUNT * len(LINKS):
         raise ParseError(f"{path}: {len(links)} links, {LINK_COUNT * len(LINKS)} expected")
-    return links, arrivals, annotation
+    return links, arrivals, worst, annotation
 
 
 def tile_place(tile):
@@ -129,8 +138,8 @@ def link_fault(link, sender, receiver, path):
 
 
 def judge(result, corner_figures, estimated, clocks):
-    setup_links, setup_arrivals, setup_annotation = corner_figures["setup"]
-    hold_links, hold_arrivals, hold_annotation = corner_figures["hold"]
+    setup_links, setup_arrivals, setup_worst, setup_annotation = corner_figures["setup"]
+    hold_links, hold_arrivals, hold_worst, hold_annotation = corner_figures["hold"]
 
     # NEIGHBOUR PATHS
     worst = {"setup": None, "hold": None}
@@ -163,6 +172,18 @@ def judge(result, corner_figures, estimated, clocks):
             slack, where = worst[check]
             result.figures[f"neighbour_{check}_ps"] = slack
             print(f"flat_timing: worst neighbour {check} slack {slack:.1f} ps, on {where}")
+
+    # WHOLE DESIGN
+    for check, corner, worst_paths in (("setup", "SS", setup_worst), ("hold", "FF", hold_worst)):
+        for scope, prefix in WHOLE.items():
+            path = worst_paths[scope]
+            result.figures[f"{prefix}_{check}_ps"] = path["slack"]
+            where = "any path" if scope == "all" else "a path that ends inside a tile"
+            print(f"flat_timing: worst {check} at {corner} on {where} {path['slack']:.1f} ps, "
+                  f"from {path['start']} to {path['end']}")
+            if path["slack"] < 0:
+                result.fail(f"{check} at {corner} on {where} is {path['slack']:.1f} ps, from {path['start']} "
+                            f"to {path['end']}")
 
     # CLOCK SKEW
     for corner, arrivals in (("SS", setup_arrivals), ("FF", hold_arrivals)):

@@ -33,7 +33,10 @@ def span(figures, key, unit):
 def summary(check, figures):
     if check == "flat_timing":
         return (f"worst neighbour slack {value(figures, 'neighbour_setup_ps', ' ps')} setup (SS), "
-                f"{value(figures, 'neighbour_hold_ps', ' ps')} hold (FF); clock skew "
+                f"{value(figures, 'neighbour_hold_ps', ' ps')} hold (FF); worst of all paths "
+                f"{value(figures, 'flat_setup_ps', ' ps')} setup, {value(figures, 'flat_hold_ps', ' ps')} hold, "
+                f"inside the tiles {value(figures, 'tile_internal_setup_ps', ' ps')} and "
+                f"{value(figures, 'tile_internal_hold_ps', ' ps')}; clock skew "
                 f"{value(figures, 'clock_skew_SS_ps', ' ps')} (SS), {value(figures, 'clock_skew_FF_ps', ' ps')} (FF), "
                 "limit 100 ps")
     if check == "pin_offsets":
