@@ -315,14 +315,8 @@ source flow/hold_classes.tcl
 report_hold_classes $reports/$stage.hold_classes.txt
 repair_design
 repair_timing -setup
-# Hold is mended with the kit's delay cells, which the platform bars from other repairs.
-if {[info exists hold_cells]} {
-  unset_dont_use [get_lib_cells $hold_cells]
-}
-repair_timing -hold -hold_margin $hold_margin
-if {[info exists hold_cells]} {
-  set_dont_use [get_lib_cells $hold_cells]
-}
+source flow/hold_repair.tcl
+repair_hold_with $hold_cells $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -17,14 +17,8 @@ report_hold_classes $reports/$stage.hold_classes.txt
 global_route -start_incremental
 repair_design
 repair_timing -setup
-# Hold is mended with the kit's delay cells, which the platform bars from other repairs.
-if {[info exists hold_cells]} {
-  unset_dont_use [get_lib_cells $hold_cells]
-}
-repair_timing -hold -hold_margin $hold_margin
-if {[info exists hold_cells]} {
-  set_dont_use [get_lib_cells $hold_cells]
-}
+source flow/hold_repair.tcl
+repair_hold_with $hold_cells $hold_margin
 # Delay cells drive weakly, and one left a slew over the limit after routing, so slews are mended once more with a
 # margin for the routes to come.
 repair_design -slew_margin 10

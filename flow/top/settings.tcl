@@ -109,7 +109,9 @@ set early_leaves {
   u_south.g_column*.captured* 1
 }                               ;# leaves of ungated registers taken further up, and how many levels
 set hold_margin 5               ;# ps at FF
-set hold_cells HB*              ;# the kit's delay cells, for hold repair alone
+# Hold repair takes the smallest cell that serves and strung three or four of HB1 to HB3 on most ends (4,695 cells).
+# HB4 gives about three times HB1's delay at FF for 1.75 times its area, so one or two serve each end.
+set hold_cells HB4xp67_ASAP7_75t_R ;# the kit's slowest delay cell, for hold repair alone
 
 # ROUTING
 set route_layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}

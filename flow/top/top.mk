@@ -47,6 +47,9 @@ top_script_6_scan_stitch := flow/top/scan_stitch.tcl
 top_script_7_detail_place := flow/top/detail_place.tcl
 top_script_8_cts := flow/top/cts.tcl
 top_script_9_global_route := flow/top/global_route.tcl
+# Scripts that a stage's script sources, which count to its inputs as well
+top_sources_8_cts := flow/hold_classes.tcl flow/hold_repair.tcl
+top_sources_9_global_route := flow/hold_classes.tcl flow/hold_repair.tcl
 top_script_10_detail_route := flow/top/detail_route.tcl
 
 top_input_1_floorplan := $(TOP_DIR)/synth/pia_top.v
@@ -72,7 +75,7 @@ TOP_PNR_ENV = TOP=pia_top TOP_THREADS=$(TOP_THREADS) SETTINGS=$(TOP_SETTINGS) SD
   TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(TILE_LEF)" PLATFORM_RC=$(PLATFORM_RC) PLATFORM_TRACKS=$(PLATFORM_TRACKS)
 
 define top_stage
-$(eval $(call content_key,$(TOP_DIR)/$(1).key,$(top_input_$(1)) $(top_script_$(1)) flow/stage.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_PNR_HOOKS) tools/tools.mk,pia_top $(1) $(TILE_LEF) $(TILE_LIB) $(TILE_VIEWS_SUM) $(top_corners_$(1))))
+$(eval $(call content_key,$(TOP_DIR)/$(1).key,$(top_input_$(1)) $(top_script_$(1)) $(top_sources_$(1)) flow/stage.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_PNR_HOOKS) tools/tools.mk,pia_top $(1) $(TILE_LEF) $(TILE_LIB) $(TILE_VIEWS_SUM) $(top_corners_$(1))))
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).key | top-tile-views
 	@mkdir -p $(TOP_DIR)/logs
