@@ -314,8 +314,11 @@ read_constraints
 source flow/hold_classes.tcl
 report_hold_classes $reports/$stage.hold_classes.txt
 repair_design
-repair_timing -setup
+# Hold is mended before setup as well as after it: setup repair also mends the hold misses that it meets, with the
+# ordinary buffers, and left 558 BUFx2 and BUFx4 on hold paths when it ran first.
 source flow/hold_repair.tcl
+repair_hold_with $hold_cells $hold_margin
+repair_timing -setup
 repair_hold_with $hold_cells $hold_margin
 detailed_placement
 check_placement

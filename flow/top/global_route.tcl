@@ -16,8 +16,11 @@ report_hold_classes $reports/$stage.hold_classes.txt
 # The routes of repaired nets are brought up to date at the end of the session.
 global_route -start_incremental
 repair_design
-repair_timing -setup
+# Hold is mended before setup as well as after it: setup repair also mends the hold misses that it meets, with the
+# ordinary buffers, and left 558 BUFx2 and BUFx4 on hold paths when it ran first.
 source flow/hold_repair.tcl
+repair_hold_with $hold_cells $hold_margin
+repair_timing -setup
 repair_hold_with $hold_cells $hold_margin
 # Delay cells drive weakly, and one left a slew over the limit after routing, so slews are mended once more with a
 # margin for the routes to come.
