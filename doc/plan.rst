@@ -406,8 +406,8 @@ The plan started from a tile of 26,000 cells and a top of 14,000, tiles
 excluded, about 430,000 for the array. Synthesis gives 24,290 for the tile
 and 21,436 for the top, so the array has 410,076 cells from synthesis. Layout
 adds buffering to both levels, and the routed array holds
-16 x 27,212 + 31,084 = 466,476 placed cells (tile of run 042, top of run
-043).
+16 x 27,212 + 28,021 = 463,413 placed cells (tile of run 042, top of run
+046).
 
 The top's excess over its plan is logic. Its 9,914 flops are fixed by the
 buffers that the specification needs, and each FIFO entry is read through
@@ -467,8 +467,9 @@ chosen for the row rate and the unload account for the excess. Synthesis
 counts no buffer: scan flops, port buffers, clock gates and the clock tree
 come later.
 
-In the routed top (run 043) the 31,084 cells are 20,696 kept from synthesis,
-1,250 rebuilt by timing repair, 4,695 hold cells, 2,838 buffers and resized
+In the routed top (run 046) the 28,021 cells are 20,555 kept from synthesis,
+1,386 rebuilt by timing repair, 1,637 hold cells (all HB4, the kit's slowest
+delay cell; run 045 has the cause and the trials), 2,838 buffers and resized
 drivers of timing and electrical repair, 897 clock tree cells, 529 port
 buffers, 119 cells of the scan stitch (enable tree, port buffers, 60 lockup
 latches between clock branches and four at the chain ends) and 60 ties and
@@ -476,7 +477,7 @@ their drivers. The tile's 27,212 cells (run 042) are 22,383 kept from
 synthesis, 1,722 rebuilt by timing repair, 603 hold buffers, 1,172 repair
 buffers, 721 port buffers, 421 clock tree cells and 190 cells of the scan
 stitch (178 lockup latches between clock branches, four at the chain ends
-and the port buffers). So 9,138 of the top's 31,084 cells, and 3,107 of the
+and the port buffers). So 6,080 of the top's 28,021 cells, and 3,107 of the
 tile's 27,212, are buffering and clocking rather than logic.
 
 Clock, reset and test
@@ -504,7 +505,10 @@ Clock, reset and test
   array's skew, which must stay within 100 ps, so the steps stop there; delay
   cells ahead of the H-tree's root, which the flow can add, are left out for
   the same reason. The clock nets keep to M4 to M7, whose resistance the
-  tree's estimates assume, and hold repair uses the kit's delay cells.
+  tree's estimates assume. Hold repair uses the kit's slowest delay cell,
+  HB4, and no other buffer, before setup repair and after it, so that one or
+  two cells serve a path where three or four small ones stood (runs 045 and
+  046).
 - ``rst_n`` is registered in the west strip, stretched to at least eight
   cycles and carried along each row through one register in every tile. The
   east and south strips take it through a chain of equal depth. The egress
@@ -531,7 +535,9 @@ Clock, reset and test
 - The tile signs off its inputs at a minimum input delay of 0 ps against its
   own mean clock arrival, and keeps 2.3 ps of hold at FF there (run 043).
   In flat timing the smallest hold margin of any neighbour path is 35.6 ps
-  (the atom credit from ``u_tile_r0_c2`` to ``u_tile_r0_c1``, run 044). The
+  (the force lane from ``u_tile_r3_c1`` to ``u_tile_r3_c2``, run 046; the
+  atom credit from ``u_tile_r0_c2`` to ``u_tile_r0_c1`` in run 044), and the
+  worst hold of any path in the flat design is +6.5 ps, inside a tile. The
   budget is safe because a real neighbour launches from a register: its
   clock-to-output and output path stand where the budget assumes 0 ps, and
   flat timing, which counts the skew between the two tiles' clocks, still

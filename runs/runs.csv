@@ -44,3 +44,4 @@ run,last_stage,wns_ps,tns_ps,cells,cell_area_um2,utilization,slvt_share,change,h
 043,signoff,2.57,0.0,27212,4856.6,0.619,0.111,"tile whole sign-off with --record, SIGNOFF PASS (27 checks); top fixed for the row-0 ties' slew, the ingress port skew, a delay cell's slew and the array's skew (174.3 to 63.9 ps), its figures recorded by an --only run",2.26,,0,603
 044,signoff,48.4,0.0,31084,5622.3,,0.017,"make signoff SIGNOFF_FLAGS=--release from a fresh clone of d3c86e6 into an empty build folder: pia_tile and pia_top SIGNOFF PASS under the release bars (27 and 29 checks), record within 2%; own checks pass, the scan shift after commit 3646570 raised its repeater bound; 98 min",7.3,,0,4695
 045,signoff,50.5,0.0,28753,5515.4,,0.022,"top hold repair with HB4 alone, other buffers barred while it runs (b626fe7): hold cells 4,695 to 2,392, placed cells 31,084 to 28,753; whole top sign-off with --record, SIGNOFF PASS (29 checks); own checks pass",7.7,,0,2392
+046,signoff_checks,70.1,0.0,28021,5467.1,,0.021,"top hold repair before and after setup repair (29da8b8): hold cells 2,392 to 1,637 (all HB4), placed cells 28,021; sign-off --only the recorded figures' checks with --record, 10 of 10 pass; own checks pass, array skew 63.7 ps at SS",9.0,,0,1637

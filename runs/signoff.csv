@@ -15,15 +15,15 @@ pia_tile,timed_endpoints,27552
 pia_tile,wire_length_um,159735
 pia_top,bench_latency_cycles,28
 pia_top,bench_pairs_per_cycle,16
-pia_top,cell_area_um2,5515.44
+pia_top,cell_area_um2,5467.11
 pia_top,core_area_um2,158761
 pia_top,die_area_um2,163109
 pia_top,excepted_endpoints,20
 pia_top,exceptions,3
-pia_top,hold_slack_ns,0.007658
+pia_top,hold_slack_ns,0.008975
 pia_top,period_ns,1
-pia_top,power_mw,176.923
-pia_top,setup_slack_ns,0.050458
+pia_top,power_mw,176.863
+pia_top,setup_slack_ns,0.070123
 pia_top,synth_cells,21436
 pia_top,timed_endpoints,47354
-pia_top,wire_length_um,454480
+pia_top,wire_length_um,451474
