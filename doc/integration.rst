@@ -195,14 +195,14 @@ below is what the node chip's tree must lead the ``clk`` pin by.
      - 2.92 fF
      - 3.22 fF
    * - skew over every register of the array (limit 100 ps)
-     - 63.9 ps
+     - 63.7 ps
      -
-     - 40.1 ps
+     - 41.1 ps
 
 The insertion delay is the sign-off's mean clock arrival at the registers
-(run 044), the reference from which every port budget counts, and the skew
-that over all 117,454 registers of the array in flat timing (run 044). The
-port registers keep within 32.2 ps of the mean at SS (the sign-off allows
+(run 047), the reference from which every port budget counts, and the skew
+that over all 117,454 registers of the array in flat timing (run 047). The
+port registers keep within 33.6 ps of the mean at SS (the sign-off allows
 50 ps).
 
 Reset
@@ -268,13 +268,13 @@ every port.
        with a lockup latch at the end of each tile's part
      - ``scan_in`` on the west edge level with the column-0 tile pin,
        ``scan_out`` on the east edge level with the column-3 tile pin
-     - 6,568 flops each, four tiles of 1,642 (run 044)
+     - 6,568 flops each, four tiles of 1,642 (run 047)
    * - 16 to 19
      - the registers of the three strips, from the north end of the west
        strip round to the north end of the east strip, with a lockup latch
        before ``scan_out``
      - near the north corners of the west and east edges
-     - 2,445, 2,528, 2,482 and 2,459 flops (run 044)
+     - 2,445, 2,528, 2,482 and 2,459 flops (run 047)
 
 The lockup latches (``DLLx1_ASAP7_75t_R``) are open while ``clk`` is low, so
 each chain's last bit changes after the falling edge and the next element gets
@@ -329,20 +329,20 @@ each rail at every M9 strap under each of its pads.
      - run
    * - static IR drop, top grid
      - 0.62% VDD and 0.74% VSS
-     - 044
+     - 047
    * - static IR drop, tile
      - 0.31% VDD, 0.32% VSS
-     - 043
+     - 047
    * - power, ``pia_top`` with its sixteen tiles
-     - 177.0 mW
-     - 044
+     - 176.9 mW
+     - 047
    * - power, one ``pia_tile``
      - 10.52 mW
-     - 043
+     - 047
 
 Power is the sign-off's figure at TT in functional mode at 1.0 GHz, on the
 final netlist with extracted parasitics. The activity is that of the bench's
-``workload`` run, which sustains 16 pairs per cycle (runs 043 and 044). The
+``workload`` run, which sustains 16 pairs per cycle (run 047). The
 tile's figure is that of ``u_tile_r0_c0`` in the same run, and the top counts
 each of its sixteen tiles at that figure. Both power figures stand in
 runs/signoff.csv.
@@ -405,14 +405,14 @@ Facing pins between neighbouring tiles:
      -
      - 24
      - 4,464
-     - 0.000 um (run 044)
+     - 0.000 um (run 047)
    * - top scan ports to the tiles
      - ``scan_in[15:0]`` to column 0, column 3 to ``scan_out[15:0]``
      - 32
      - 32
      - not measured
 
-Run 044 measured the 4,464 pairs and found the worst of all of them at
+Run 047 measured the 4,464 pairs and found the worst of all of them at
 0.000 um. The split by interface is counted from the tile's ports.
 
 No check measures the offset between the top's chain ports and the tile
@@ -431,13 +431,13 @@ Channels, all between tiles of one orientation at a 95.04 um pitch:
    * - between columns
      - c0/c1, c1/c2 and c2/c3 in each row
      - 12
-     - 4.32 um (run 044)
+     - 4.32 um (run 047)
    * - between rows
      - r0/r1, r1/r2 and r2/r3 in each column
      - 12
-     - 4.32 um (run 044)
+     - 4.32 um (run 047)
 
-Run 044 found the narrowest and widest channel of each kind equal, against a
+Run 047 found the narrowest and widest channel of each kind equal, against a
 limit of 10 um.
 
 Neighbour paths, from flat timing across both levels (setup at SS, hold at FF),
@@ -454,44 +454,44 @@ the worst of the twelve links of each class:
      - run
    * - atom lane
      - east
-     - +658.9 ps
-     - +42.0 ps
-     - 044
+     - +663.3 ps
+     - +38.2 ps
+     - 047
    * - force lane
      - east
-     - +661.2 ps
-     - +39.3 ps
-     - 044
+     - +665.5 ps
+     - +35.6 ps
+     - 047
    * - reset relay
      - east
-     - +680.5 ps
-     - +57.5 ps
-     - 044
+     - +684.9 ps
+     - +53.7 ps
+     - 047
    * - atom credit
      - west
-     - +685.4 ps
-     - +35.6 ps
-     - 044
+     - +681.4 ps
+     - +40.5 ps
+     - 047
    * - force credit
      - west
-     - +687.9 ps
-     - +42.3 ps
-     - 044
+     - +683.9 ps
+     - +47.4 ps
+     - 047
    * - column bus
      - south
-     - +285.8 ps
-     - +74.9 ps
-     - 044
+     - +284.9 ps
+     - +68.2 ps
+     - 047
    * - unload command
      - north
-     - +677.0 ps
-     - +41.4 ps
-     - 044
+     - +676.5 ps
+     - +42.2 ps
+     - 047
    * - paths between the strips and the tiles, and all others of the top
      -
-     - +48.4 ps
-     - +7.3 ps
-     - 044
+     - +70.1 ps
+     - +9.0 ps
+     - 047
 
 The flat-timing check has no class for the links between the strips and the
 tiles; the top's sign-off times them on the tile's Liberty, and its worst
@@ -501,16 +501,16 @@ What the sign-off of these views does not cover
 -----------------------------------------------
 
 - DRC reads a sample of windows: 36 of the tile's 100 and 336 of 1,680 of
-  the top's (run 044). Markers of rules that stock blocks break too are
-  counted and not judged (396,215 in the top, run 044).
+  the top's (run 047). Markers of rules that stock blocks break too are
+  counted and not judged (395,836 in the top, run 047).
 - LVS traces metal to pins and extracts no devices, since the kit has no LVS
   deck. The top's LVS does not look inside the tiles, which the tile's own run
-  checks (run 044).
+  checks (run 047).
 - No antenna check runs, since the kit has no antenna rules (not applicable
-  at either level in run 044).
+  at either level in run 047).
 - Sign-off times the top on the tile's Liberty. Flat timing across both
   levels, the tile's Liberty against its layout and the agreement of the two
-  levels' budgets are judged only by our own flat-timing check (run 044).
+  levels' budgets are judged only by our own flat-timing check (run 047).
 - The hand-off SDCs are not what sign-off read. It read the project's
   constraints, which pick the reference register in each corner's session,
   while the written files fix one register chosen over SS and FF. We check that
@@ -520,8 +520,9 @@ What the sign-off of these views does not cover
   of the west force valid, which only fills a buffer that a column-0 tile never
   reads; in the top, the reset of one tile's slot register, whose value never
   travels with a valid bit.
-- The top's hold repair keeps 4,695 delay cells, over the 2,000 aimed at
-  (run 041), and the scan ports' offsets to the tile pins they face are not
-  measured.
+- The scan ports' offsets to the tile pins they face are not measured. The
+  top's 1,637 hold cells (run 046) stand mostly between the tiles and the
+  east and south strips, whose tree reaches them after the tiles' boundary
+  registers.
 - CI synthesizes the top but does not place it. The top's layout is checked
   only by ``make ci-top`` and ``make signoff`` outside CI.

@@ -219,3 +219,11 @@ reaches the east and south strips after the tiles' boundary registers. The
 skew limit leaves too little room to move either side by delay alone. A
 tree whose trunk reaches the strips from the array's middle, as the tiles'
 H-tree does, would cut that depth; it is not built.
+
+Later
+-----
+
+Runs 045 and 046 found a further cause in the repair itself, which strung
+three or four of the smallest cells on each stem: with the kit's slowest
+delay cell alone, before and after setup repair, the top keeps 1,637 hold
+cells and 28,021 placed cells, within both aims, on the same clock tree.
