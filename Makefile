@@ -83,18 +83,25 @@ corners_11_eco := PNR_FAST_LIBS="$(PNR_FAST_LIBS)" CLOCK_TREE_BUILT=1
 
 stage_name = $(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1))
 
+# The stages that place and size cells price the power of the bench's workload, played at the tile's ports.
+include flow/power.mk
+include flow/breakdown.mk
+WORKLOAD_STAGES := 5_global_place 7_detail_place 8_cts 9_global_route
+$(foreach stage,$(WORKLOAD_STAGES),$(eval workload_$(stage) := $(POWER_VCD)))
+$(foreach stage,$(WORKLOAD_STAGES),$(eval workload_env_$(stage) := WORKLOAD_VCD=$(POWER_VCD) WORKLOAD_SCOPE=$(POWER_SCOPE)))
+
 PNR_ENV = TOP=$(TILE) SETTINGS=$(TILE_SETTINGS) SDC_FILE=$(TILE_SDC) REPORTS=$(TILE_DIR)/reports \
   PNR_HOOKS=$(PNR_HOOKS) PNR_LIBS="$(PNR_LIBS)" PNR_DONT_USE="$(PNR_DONT_USE)" \
   TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" PLATFORM_RC=$(PLATFORM_RC) PLATFORM_TRACKS=$(PLATFORM_TRACKS) \
   PLATFORM_RCX=$(PLATFORM_RCX)
 
 define tile_stage
-$(eval $(call content_key,$(TILE_DIR)/$(1).key,$(input_$(1)) $(script_$(1)) flow/stage.tcl $(TILE_SETTINGS) $(TILE_SDC) $(PNR_HOOKS) tools/tools.mk,$(TILE) $(1) $(corners_$(1))))
+$(eval $(call content_key,$(TILE_DIR)/$(1).key,$(input_$(1)) $(script_$(1)) flow/stage.tcl $(TILE_SETTINGS) $(TILE_SDC) $(PNR_HOOKS) tools/tools.mk $(workload_$(1)),$(TILE) $(1) $(corners_$(1)) $(workload_env_$(1))))
 
 $(TILE_DIR)/$(1).odb: $(TILE_DIR)/$(1).key
 	@mkdir -p $(TILE_DIR)/logs
 	@echo "$(TILE) $(1): $(script_$(1)) on $(input_$(1))"
-	@$(PNR_ENV) $(corners_$(1)) STAGE=$(call stage_name,$(1)) STAGE_INPUT=$(input_$(1)) STAGE_OUTPUT=$$@ \
+	@$(PNR_ENV) $(corners_$(1)) $(workload_env_$(1)) STAGE=$(call stage_name,$(1)) STAGE_INPUT=$(input_$(1)) STAGE_OUTPUT=$$@ \
 	STAGE_SCRIPT=$(script_$(1)) \
 	$(PNR) flow/stage.tcl > $(TILE_DIR)/logs/$(1).log 2>&1 || { tail -20 $(TILE_DIR)/logs/$(1).log; exit 1; }
 	@cat $(TILE_DIR)/reports/$(call stage_name,$(1)).summary | tr '\n' ' '; echo
