@@ -56,6 +56,7 @@ module pia_east_strip (
       .clk(clk),
       .rst_n(strip_rst_n),
       .scan_en(scan_en),
+      .active(1'b1),
       .push(force_valid[r]),
       .push_data(force_data[r]),
       .pop(row_pop[r]),

@@ -7,6 +7,7 @@ module pia_fifo #(
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
+  input  logic active,                   // entries load only while high
   input  logic push,
   input  logic [WIDTH-1:0] push_data,
   input  logic pop,
@@ -50,9 +51,9 @@ module pia_fifo #(
     logic [WIDTH-1:0] entry;
 
     if (OPEN_ENTRY) begin : g_open
-      assign entry_enable = (count != COUNT_BITS'(DEPTH)) && write_pointer == POINTER_BITS'(i);
+      assign entry_enable = active && (count != COUNT_BITS'(DEPTH)) && write_pointer == POINTER_BITS'(i);
     end else begin : g_on_push
-      assign entry_enable = push && write_pointer == POINTER_BITS'(i);
+      assign entry_enable = active && push && write_pointer == POINTER_BITS'(i);
     end
 
     pia_clock_gate u_gate (
@@ -90,6 +91,11 @@ module pia_fifo #(
   end
 
   no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) push |-> count != COUNT_BITS'(DEPTH));
+  no_push_while_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !active |-> !push);
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_idle_check
+    idle_entry_stopped: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !active |-> !g_entry[i].entry_enable);
+  end
   no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) pop |-> head_valid);
 `endif
 

@@ -5,6 +5,7 @@ module pia_lane_input #(
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
+  input  logic active,                   // the lane has a sender
   input  logic valid,
   input  logic [WIDTH-1:0] data,
   input  logic pop,
@@ -25,6 +26,7 @@ module pia_lane_input #(
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
+    .active(active),
     .push(valid),
     .push_data(data),
     .pop(pop),

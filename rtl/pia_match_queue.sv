@@ -56,6 +56,7 @@ module pia_match_queue #(
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
+    .active(1'b1),
     .push(push),
     .push_data({push_mask, push_charge, push_x, push_y, push_z}),
     .pop(pop),
@@ -123,7 +124,10 @@ module pia_match_queue #(
   end
 
   // ISSUE REGISTER
+  // The atom's fields load with its first pair only, since the head holds the
+  // same atom until its last pair issues.
   logic issue_clock;
+  logic atom_clock;
 
   pia_clock_gate u_issue_gate (
     .clk(clk),
@@ -132,18 +136,28 @@ module pia_match_queue #(
     .gclk(issue_clock)
   );
 
+  pia_clock_gate u_atom_gate (
+    .clk(clk),
+    .enable(issue && first),
+    .scan_en(scan_en),
+    .gclk(atom_clock)
+  );
+
   always_ff @(posedge issue_clock) begin
     issue_slot <= select_slot;
     issue_first <= first;
     issue_last <= last;
-    atom_charge <= head[3*24 +: 16];
-    atom_x <= head[2*24 +: 24];
-    atom_y <= head[24 +: 24];
-    atom_z <= head[0 +: 24];
     res_x <= select_x;
     res_y <= select_y;
     res_z <= select_z;
     res_charge <= select_charge;
+  end
+
+  always_ff @(posedge atom_clock) begin
+    atom_charge <= head[3*24 +: 16];
+    atom_x <= head[2*24 +: 24];
+    atom_y <= head[24 +: 24];
+    atom_z <= head[0 +: 24];
   end
 
   always_ff @(posedge clk) begin
@@ -172,6 +186,7 @@ module pia_match_queue #(
   end
 
   matched_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) push |-> push_mask != '0);
+  later_pair_same_atom: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) issue && !first |-> head[87:0] == {atom_charge, atom_x, atom_y, atom_z});
   release_reserved: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) sum_release |-> reserved != '0);
 `endif
 

@@ -78,6 +78,41 @@ module pia_pair_pipe #(
     );
   end
 
+  // RANGE GATES
+  // A pair outside the cutoff gets a zero force whatever its scaled charge, so
+  // the registers of that path keep their old value for it. Each of them loads
+  // the first pair after reset whatever its range, so that the path never
+  // carries a power-up value into the force product.
+  logic       in_range4;
+  logic       in_range5;
+  logic       in_range6;
+  logic       in_range4_next;
+  logic [7:4] scaled_primed;
+  logic [7:4] scaled_enable;
+  logic [7:4] scaled_clk;
+
+  assign scaled_enable[4] = stage_enable[4] && (in_range4_next || !scaled_primed[4]);
+  assign scaled_enable[5] = stage_enable[5] && (in_range4 || !scaled_primed[5]);
+  assign scaled_enable[6] = stage_enable[6] && (in_range5 || !scaled_primed[6]);
+  assign scaled_enable[7] = stage_enable[7] && (in_range6 || !scaled_primed[7]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scaled_primed <= '0;
+    end else begin
+      scaled_primed <= scaled_primed | scaled_enable;
+    end
+  end
+
+  for (genvar k = 4; k <= 7; k++) begin : g_scaled_gate
+    pia_clock_gate u_gate (
+      .clk(clk),
+      .enable(scaled_enable[k]),
+      .scan_en(scan_en),
+      .gclk(scaled_clk[k])
+    );
+  end
+
   // STAGE 1 DELTA
   logic signed [23:0] delta1 [3];
   logic signed [15:0] charge_a1;
@@ -156,16 +191,20 @@ module pia_pair_pipe #(
 
   assign index4_next = 15'(radius3 >> table_shift);
 
-  logic               in_range4;
   logic [4:0]         segment4;
   logic [9:0]         fraction4;
   logic signed [28:0] scaled_high4 [3];
   logic signed [28:0] scaled_low4 [3];
 
+  assign in_range4_next = radius3 < cutoff_sq;
+
   always_ff @(posedge stage_clk[4]) begin
-    in_range4 <= radius3 < cutoff_sq;
+    in_range4 <= in_range4_next;
     segment4 <= index4_next[14:10];
     fraction4 <= index4_next[9:0];
+  end
+
+  always_ff @(posedge scaled_clk[4]) begin
     for (int i = 0; i < 3; i++) begin
       scaled_high4[i] <= charge3 * $signed(delta3[i][23:12]);
       scaled_low4[i] <= charge3 * $signed({1'b0, delta3[i][11:0]});
@@ -190,7 +229,6 @@ module pia_pair_pipe #(
     end
   end
 
-  logic               in_range5;
   logic [9:0]         fraction5;
   logic signed [15:0] value5;
   logic signed [15:0] slope5;
@@ -201,13 +239,15 @@ module pia_pair_pipe #(
     fraction5 <= fraction4;
     value5 <= table_words[32*segment4+16 +: 16];
     slope5 <= table_words[32*segment4 +: 16];
+  end
+
+  always_ff @(posedge scaled_clk[5]) begin
     for (int i = 0; i < 3; i++) begin
       scaled5[i] <= shifted5[i][24:1] + 24'(round5[i]);
     end
   end
 
   // STAGE 6 INTERPOLATION PRODUCT
-  logic               in_range6;
   logic signed [15:0] value6;
   logic signed [25:0] product6;
   logic [23:0]        scaled6 [3];
@@ -216,6 +256,9 @@ module pia_pair_pipe #(
     in_range6 <= in_range5;
     value6 <= value5;
     product6 <= slope5 * $signed({1'b0, fraction5});
+  end
+
+  always_ff @(posedge scaled_clk[6]) begin
     scaled6 <= scaled5;
   end
 
@@ -232,6 +275,9 @@ module pia_pair_pipe #(
 
   always_ff @(posedge stage_clk[7]) begin
     table7 <= in_range6 ? table7_next : '0;
+  end
+
+  always_ff @(posedge scaled_clk[7]) begin
     scaled7 <= scaled6;
   end
 
@@ -296,6 +342,13 @@ module pia_pair_pipe #(
     end
   end
 
+  for (genvar k = 4; k <= 7; k++) begin : g_scaled_check
+    scaled_path_stops: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) scaled_primed[k] && !stage_enable[k] |-> !scaled_enable[k]);
+  end
+  scaled_path_waits_outside_4: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) scaled_primed[4] && !in_range4_next |-> !scaled_enable[4]);
+  scaled_path_waits_outside_5: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) scaled_primed[5] && !in_range4 |-> !scaled_enable[5]);
+  scaled_path_waits_outside_6: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) scaled_primed[6] && !in_range5 |-> !scaled_enable[6]);
+  scaled_path_waits_outside_7: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) scaled_primed[7] && !in_range6 |-> !scaled_enable[7]);
   slot_read_when_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) force_valid |-> reference_valid[STAGES] && force_slot == reference_slot[STAGES]);
 `endif
 

@@ -62,6 +62,7 @@ module pia_south_strip (
   logic issue;
   logic [1:0] issue_row;
   logic [SLOT_BITS-1:0] issue_slot;
+  logic capture_next;
   logic capture_valid;
   logic [1:0] capture_row;
   logic [SLOT_BITS-1:0] capture_slot;
@@ -78,6 +79,7 @@ module pia_south_strip (
     .issue(issue),
     .issue_row(issue_row),
     .issue_slot(issue_slot),
+    .capture_next(capture_next),
     .capture_valid(capture_valid),
     .capture_row(capture_row),
     .capture_slot(capture_slot),
@@ -114,7 +116,18 @@ module pia_south_strip (
 
     assign column_command[c] = {command_valid, command_row, command_slot, ISSUE_COUNT};
 
-    always_ff @(posedge clk) begin
+    // The bus carries a word only at the edge that the sequencer tracks, so
+    // the capture register is clocked at that edge alone.
+    logic capture_clock;
+
+    pia_clock_gate u_capture_gate (
+      .clk(clk),
+      .enable(capture_next),
+      .scan_en(scan_en),
+      .gclk(capture_clock)
+    );
+
+    always_ff @(posedge capture_clock) begin
       captured <= column_data[c];
     end
 
@@ -143,6 +156,7 @@ module pia_south_strip (
     .clk(clk),
     .rst_n(strip_rst_n),
     .scan_en(scan_en),
+    .active(1'b1),
     .push(push),
     .push_data({capture_row, capture_slot, captured_valid, captured_words}),
     .pop(pop),
@@ -264,6 +278,12 @@ module pia_south_strip (
   end
 
   take_when_valid: assert property (@(posedge clk) disable iff (strip_rst_n !== 1'b1 || !reset_seen) unload_take |-> unload_valid[0]);
+
+  // A word on a column bus at an edge the sequencer does not track would be
+  // lost behind the stopped capture clock.
+  for (genvar c = 0; c < COLS; c++) begin : g_capture_check
+    word_at_tracked_edge: assert property (@(posedge clk) disable iff (strip_rst_n !== 1'b1 || !reset_seen || scan_en !== 1'b0) column_data[c] != '0 |-> capture_next);
+  end
 `endif
 
 endmodule

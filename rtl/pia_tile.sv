@@ -65,6 +65,7 @@ module pia_tile #(
     .clk(clk),
     .rst_n(tile_rst_n),
     .scan_en(scan_en),
+    .active(1'b1),
     .valid(west_atom_valid),
     .data(west_atom_data),
     .pop(head_pop),
@@ -74,7 +75,8 @@ module pia_tile #(
   );
 
   // FORCE LANE INPUT
-  // Column 0 starts from a zero partial, so its west force pins are ignored.
+  // Column 0 starts from a zero partial, so its west force pins are ignored
+  // and the buffer's entries are never clocked.
   logic [FORCE_BITS-1:0] west_force_head;
   logic west_force_head_valid;
   logic west_force_pop;
@@ -85,6 +87,7 @@ module pia_tile #(
     .clk(clk),
     .rst_n(tile_rst_n),
     .scan_en(scan_en),
+    .active(!first_column),
     .valid(west_force_valid && !first_column),
     .data(west_force_data),
     .pop(west_force_pop),
@@ -421,6 +424,7 @@ module pia_tile #(
   pia_unload_port u_unload (
     .clk(clk),
     .rst_n(tile_rst_n),
+    .scan_en(scan_en),
     .tile_row(tile_row),
     .south_unload_cmd(south_unload_cmd),
     .north_unload_cmd(north_unload_cmd),

@@ -2,6 +2,7 @@
 module pia_unload_port (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [1:0] tile_row,
 
   input  logic [pia_pkg::COMMAND_BITS-1:0] south_unload_cmd,    // {valid, row, slot, count}
@@ -77,10 +78,23 @@ module pia_unload_port (
 
   // UNLOAD REGISTER
   // The register holds zero in every cycle but the one after a read, and in
-  // reset, so the bus needs only an OR on its way through the tile.
+  // reset, so the bus needs only an OR on its way through the tile. Its clock
+  // runs only in reset, to load a word, and while it holds one, so that a word
+  // left by a scan shift is cleared too.
   logic [112:0] unload_data;
+  logic unload_enable;
+  logic unload_clock;
 
-  always_ff @(posedge clk) begin
+  assign unload_enable = !rst_n || unload || (unload_data != '0);
+
+  pia_clock_gate u_unload_gate (
+    .clk(clk),
+    .enable(unload_enable),
+    .scan_en(scan_en),
+    .gclk(unload_clock)
+  );
+
+  always_ff @(posedge unload_clock) begin
     unload_data <= (rst_n && unload) ? unload_word : '0;
   end
 
@@ -105,6 +119,7 @@ module pia_unload_port (
 
   wait_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) addressed |-> command_count <= 3'(WAIT_STAGES));
   one_unload_at_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(pending_valid[0] && addressed && command_count == 3'd0));
+  unload_clock_stops: assert property (@(posedge clk) (rst_n === 1'b1 && !unload && unload_data == '0) |-> !unload_enable);
   no_wait_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (enter & (pending_valid >> 1)) == '0);
 `endif
 

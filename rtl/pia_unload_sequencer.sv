@@ -9,6 +9,7 @@ module pia_unload_sequencer #(
   output logic issue,                            // the column command registers load at this edge
   output logic [1:0] issue_row,
   output logic [pia_pkg::SLOT_BITS-1:0] issue_slot,
+  output logic capture_next,                     // the capture registers load this command's words
   output logic capture_valid,                    // the capture registers hold this command's words
   output logic [1:0] capture_row,
   output logic [pia_pkg::SLOT_BITS-1:0] capture_slot,
@@ -107,6 +108,7 @@ module pia_unload_sequencer #(
     track_slot <= {track_slot[CAPTURE_DELAY-2:0], command_slot};
   end
 
+  assign capture_next = track_valid[CAPTURE_DELAY-2];
   assign capture_valid = track_valid[CAPTURE_DELAY-1];
   assign capture_row = track_row[CAPTURE_DELAY-1];
   assign capture_slot = track_slot[CAPTURE_DELAY-1];
