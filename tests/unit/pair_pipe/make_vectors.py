@@ -104,6 +104,11 @@ def build_groups(rng, random_groups, pairs_per_group):
     top = (1 << 24) - 1
     low = -(1 << 23)
 
+    # first pairs after reset outside the cutoff, whose force is zero whatever
+    # the registers of the charge path hold from power-up
+    config = random_config(rng, cutoff=1)
+    groups.append((config, [pair_at(rng, [rng.randint(1, 1 << 20) for _ in range(3)]) for _ in range(12)]))
+
     # coordinate wrap and extreme deltas with every pair in range
     config = random_config(rng, cutoff=(1 << 48) - 1, table_shift=33, charge_shift=0)
     pairs = []
