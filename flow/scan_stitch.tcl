@@ -115,12 +115,12 @@ for {set band 0} {$band < $band_count} {incr band} {
   set previous [new_net scan_in_$chain\_buffered]
   port_buffer scan_in_$chain\_buffer $port_net $previous [$pin xMax] [$pin yMin]
 
-  # Flops, each SI from the one before it, and a lockup latch on the clock of the flop before it wherever the chain
-  # passes to another branch
+  # Flops, each SI from the one before it, and where the settings ask for it a lockup latch on the clock of the flop
+  # before it wherever the chain passes to another branch
   set flop_count 0
   set latch_count 0
   dict for {branch members} $branches {
-    if {$flop_count > 0} {
+    if {$flop_count > 0 && $branch_lockups} {
       set previous [lockup_latch scan_lockup_$chain\_[incr latch_count] $previous $last [[$last findITerm CLK] getNet]]
     }
     foreach inst $members {

@@ -9,9 +9,11 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 # CLOCK TREE
-# Strong buffers alone keep the tree shallow. Its latency is what the 5% derates act on, and at the ports they act
-# in full, since no path there shares the tree with the reference register.
-clock_tree_synthesis -max_skew $clock_max_skew -root_buf $clock_root_buffer -buf_list $clock_buffers
+# Strong leaves, each driving up to 64 registers at a slew of 60 ps, keep the tree small and its wires short. Weaker
+# LVT leaves needed more than twice the cells and took more power and 40 ps more latency (run 048).
+clock_tree_synthesis -max_skew $clock_max_skew -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_buffer $clock_leaf_buffers -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -max_slew $clock_max_slew
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints

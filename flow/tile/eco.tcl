@@ -21,6 +21,37 @@ proc hold_slack {pin} {
   get_property [lindex [find_timing_paths -to $pin -path_delay min -scenes fast] 0] slack
 }
 
+# Next slower flavour of the same footprint
+proc slower_flavour {name} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $name]} {
+      return [string range $name 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+proc faster_flavour {name} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $name]} {
+      return [string range $name 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+# Worst setup slack through the pins of one cell, or nothing where no timed path passes
+proc power_swap_slack {pins} {
+  set worst ""
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && abs($slack) < 1e20 && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 proc setup_slack {args} {
   get_property [lindex [find_timing_paths {*}$args -path_delay max -scenes slow] 0] slack
 }
@@ -32,17 +63,71 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# POWER SWAPS
+# A flop or a logic cell whose paths all keep setup room takes the next slower flavour of the same footprint, which
+# draws less power and needs no new wires. A flop's clock pin draws about 7% less in RVT than in LVT. Clock tree
+# cells and clock gates keep their flavour, so that the tree's skew stays as built.
+set power_swaps 0
+foreach inst [get_cells *] {
+  set old [get_property $inst ref_name]
+  if {[string match clk* [get_full_name $inst]] || [string match ICG* $old] || [string match DLL* $old]} {
+    continue
+  }
+  set new [slower_flavour $old]
+  if {$new eq "" || [get_lib_cells -quiet */$new] eq ""} {
+    continue
+  }
+  set pins [get_pins -quiet -of_objects $inst -filter "direction != internal"]
+  set worst [power_swap_slack $pins]
+  if {$worst eq "" || $worst < $eco_power_setup} {
+    continue
+  }
+  replace_cell $inst [lindex [get_lib_cells */$new] 0]
+  if {[power_swap_slack $pins] < $eco_power_setup - $eco_power_setup_loss} {
+    replace_cell $inst [lindex [get_lib_cells */$old] 0]
+    continue
+  }
+  incr power_swaps
+}
+puts "ECO: $power_swaps power swaps"
+
+# SETUP SWAPS
+# On a path that misses the setup target, cells take the next faster flavour of the same footprint, nearest the end
+# first, as long as hold through the cell keeps its margin.
+set setup_swaps 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach end [find_timing_paths -path_delay max -scenes slow -slack_max $eco_setup_target -group_path_count 1000 \
+      -endpoint_path_count 1] {
+    set endpoint [get_property $end endpoint]
+    foreach point [lreverse [get_property $end points]] {
+      if {[setup_slack -to $endpoint] >= $eco_setup_target} {
+        break
+      }
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set old [get_property $inst ref_name]
+      set new [faster_flavour $old]
+      if {[string match clk* [get_full_name $inst]] || $new eq "" || [get_lib_cells -quiet */$new] eq ""} {
+        continue
+      }
+      set before [setup_slack -to $endpoint]
+      replace_cell $inst [lindex [get_lib_cells */$new] 0]
+      if {[setup_slack -to $endpoint] <= $before || [get_property $pin slack_min] < $eco_hold_margin} {
+        replace_cell $inst [lindex [get_lib_cells */$old] 0]
+        continue
+      }
+      incr setup_swaps
+    }
+  }
+}
+puts "ECO: $setup_swaps setup swaps"
+
 # THRESHOLD SWAPS
 # A cell on a short path takes the next slower flavour of the same footprint, which needs no new wires. The swap
 # stays only where setup through the cell keeps the margin.
-proc slower_flavour {name} {
-  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
-    if {[string match *$from $name]} {
-      return [string range $name 0 end-[string length $from]]$to
-    }
-  }
-  return ""
-}
 
 set swaps 0
 for {set pass 0} {$pass < 4} {incr pass} {

@@ -38,6 +38,7 @@ set scan_out scan_out
 set scan_chains {0 1 2 3}
 set scan_clock clk
 set lockup_master DLLx1_ASAP7_75t_R
+set branch_lockups 0            ;# the tree balances the branches, and hold repair pads the links between them
 set port_buffer BUFx2_ASAP7_75t_R
 
 # CLOCK TREE
@@ -46,6 +47,10 @@ set clock_wire_layer M5         ;# 19 ohm/um against the platform's 51 for clock
 set clock_max_skew 20           ;# ps
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_leaf_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_cluster_size 64       ;# sinks of one leaf buffer
+set clock_cluster_diameter 50   ;# um
+set clock_max_slew 60           ;# ps at SS at the registers, about 50 ps at TT
 set setup_margin 20             ;# ps at SS, over the router's own estimates
 set hold_margin 5               ;# ps at FF
 set input_hold_margin 10        ;# ps more on input paths, for the skew between neighbour tiles
@@ -58,3 +63,6 @@ set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# each flavour fi
 # Hold after routing is repaired on extracted wires, against the sign-off constraints without the neighbours' margin.
 set eco_hold_margin 3           ;# ps at FF
 set eco_setup_margin 0          ;# ps at SS; a hold buffer goes only where setup keeps this
+set eco_power_setup 20          ;# ps at SS through a cell before it takes a slower flavour
+set eco_power_setup_loss 10     ;# ps that the swap may cost it
+set eco_setup_target 12         ;# ps at SS that a faster flavour aims for on paths that miss it

@@ -101,13 +101,14 @@ set tile_clock_delay_cells {}    ;# none: each cell moves the tiles 15 ps at SS,
 # The ingress records are port registers, which the sign-off holds within 50 ps of the mean arrival: four levels put
 # them 90 ps early at SS, two about 20 ps. Four levels for the force FIFO entries took the array's skew to 174 ps at
 # SS, against 100 ps.
+# The column capture registers sit behind a gate of their own since release 1.2, which takes their clock one level
+# up, as their leaves were before.
 set early_gates {
   u_west.g_ingress*.u_gate.u_icg 2
   u_east.g_row*.u_force_fifo.g_entry*.u_gate.u_icg 1
+  u_south.g_column*.u_capture_gate.u_icg 1
 }                               ;# gates taken further up the tree, and how many levels
-set early_leaves {
-  u_south.g_column*.captured* 1
-}                               ;# leaves of ungated registers taken further up, and how many levels
+set early_leaves {}             ;# leaves of ungated registers taken further up, and how many levels
 set hold_margin 5               ;# ps at FF
 # Hold repair takes the smallest cell that serves and strung three or four of HB1 to HB3 on most ends (4,695 cells).
 # HB4 gives about three times HB1's delay at FF for 1.75 times its area, so one or two serve each end.
