@@ -6,6 +6,11 @@ synth = "build/pia_tile/synth/pia_tile.v"
 def = "build/pia_tile/11_eco.def"
 gds = "build/pia_tile/pia_tile.gds"
 
+# Release 1.2 holds the workload's power 10% under release 1.1's for one tile.
+[[goal]]
+figure = "power_mw"
+max = 9.47
+
 # The tile of column 0 ignores its west force lane (the implementation plan, "Lanes and credits"): two copies, one
 # with the lane held low, must agree at every output in every cycle.
 [[extra_bench]]

@@ -6,6 +6,11 @@ synth = "build/pia_top/synth/pia_top.v"
 def = "build/pia_top/10_detail_route.def"
 gds = "build/pia_top/pia_top.gds"
 
+# Release 1.2 holds the workload's power 10% under release 1.1's for the array with its sixteen tiles.
+[[goal]]
+figure = "power_mw"
+max = 159.2
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pia_top.sdc"]
