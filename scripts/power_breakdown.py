@@ -812,11 +812,16 @@ def run(arguments):
         top_figures = figures[top.name]
         check_close(f"{top.name} power without tiles", top.total,
                     top_figures["power_mw"] - top_figures["macro_power_mw"])
-        check_close(f"{top.name} array power", arguments.tiles * tile.total + top.total, top_figures["power_mw"])
-        reported_tile = top_figures["macro_power_mw"] / arguments.tiles
-        if abs(reported_tile - tile.total) > 1e-3 * tile.total:
-            notes.append(f"{top.name} counts each tile at {reported_tile:.3f} mW, the tile folder gives "
-                         f"{tile.total:.3f} mW")
+        if top_figures["macro_power_mw"] == 0:
+            # A run of the power check alone counts no tile, so the array takes the tile folder's figure.
+            notes.append(f"{top.name}'s run counted no tile power; the array adds {arguments.tiles} times the tile "
+                         f"folder's {tile.total:.3f} mW")
+        else:
+            check_close(f"{top.name} array power", arguments.tiles * tile.total + top.total, top_figures["power_mw"])
+            reported_tile = top_figures["macro_power_mw"] / arguments.tiles
+            if abs(reported_tile - tile.total) > 1e-3 * tile.total:
+                notes.append(f"{top.name} counts each tile at {reported_tile:.3f} mW, the tile folder gives "
+                             f"{tile.total:.3f} mW")
     units = f"Units at depth {arguments.depth}" + ("" if arguments.indices else ", generate indices folded")
     return write_outputs(tile, top, arguments.tiles, figures, arguments.out_dir, notes, units)
 
