@@ -84,7 +84,12 @@ if {$mode eq "flow"} {
 }
 set_output_delay {*}$outside -max $other_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-if {$mode ne "shift"} {
+if {$mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built} {
+  # Behind the tree the flow's repairs hold the chain ends to their shift budget, or they may string slow buffers
+  # along them. They leave a latch at the falling edge, and shifting gives them 2000 ps from there (3000 ps of
+  # output delay at a 10000 ps period), which at the functional period is an output delay of -1500 ps.
+  set_output_delay {*}$outside -max -1500 [get_ports scan_out*]
+} elseif {$mode ne "shift"} {
   # Every chain ends in a lockup latch that opens on the falling edge, and outside shifting the chains carry
   # nothing. Only shift mode holds scan_out to a setup budget. Hold is timed in every mode.
   set_false_path -setup -to [get_ports scan_out*]
