@@ -258,3 +258,97 @@ The mutants that survive:
 - The unload sequencer's issued-all flag. It delays BATCH_END from two to
   three edges after a full last beat, which the ``batchend`` run now
   catches (item 15).
+
+Power review
+------------
+
+The plan's power section for release 1.2 was reviewed in two passes
+against the requirements alone, by working cases through the new clock
+tree, the new clock gates, the chains without inner lockup latches and the
+flavour swaps after routing. Each row is a finding that a case showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 30 24
+
+   * - #
+     - outcome
+     - case
+     - fix
+     - covered by
+   * - 17
+     - shown, fixed in the records
+     - The column-0 force lane saves power only in the four tiles of
+       column 0, but the sign-off counts all sixteen tiles at the power of
+       ``u_tile_r0_c0``. Placement also prices the workload as that tile
+       sees it, with an idle west force lane.
+     - The plan and the records state the bias. The estimate also plays a
+       column-1 tile's own ports (``make tile-stage-power
+       POWER_TILE=dut.u_tile_r0_c1``), and the array is summed by column
+       for both releases.
+     - Run 048: the column-1 tile falls from 11.12 to 10.00 mW and the
+       column-0 tile from 10.73 to 9.32 mW (estimates on the routed tiles).
+   * - 18
+     - shown, fixed
+     - The strips were balanced against the tiles' latest register of
+       release 1.1. With the new tile tree the tiles' registers come
+       earlier, and the column capture registers, now behind a gate, would
+       lose the early clock that hold from the row-3 tiles needed.
+     - The top's tree is built again against the new tile views, and the
+       capture gate takes its clock one level up the tree
+       (``early_gates``), where the capture leaves took it before.
+     - Run 049: flat timing's neighbour and whole-design hold at FF and
+       the array's skew; the top's hold at FF.
+   * - 19
+     - shown, fixed
+     - After a scan shift with no reset, the gated unload register kept
+       the word that the shift left and drove it onto the column bus until
+       the next read, while in release 1.1 it cleared at the next edge.
+     - The register's clock also runs while it holds a nonzero word.
+     - Worked on paper only: no bench runs the function after a shift
+       without a reset. The four-state reset run passes.
+   * - 20
+     - shown, checked by runs
+     - Flavour swaps judged against the slack before any swap could take a
+       path that keeps 30 ps through eight cells below zero, and a slower
+       driver raises its slew.
+     - Each swap is timed after the one before it and undone where the
+       cell's worst path falls under 10 ps. Clock cells, clock gates and
+       latches keep their flavour. Slew and hold are left to the repairs
+       after it and to the sign-off.
+     - Run 049: slack at SS, TT and FF in both modes, and the electrical
+       check.
+   * - 21
+     - not a fault here
+     - The tile's tree aims at 60 ps of slew at SS, the limit's value.
+     - The sign-off judges clock slew at TT, where the aim gives about
+       50 ps.
+     - Run 049: the tile's clock slew at TT.
+   * - 22
+     - shown, fixed
+     - The issue register loaded an atom's coordinates and charge with
+       each of its pairs, a value that only repeats (88 flops).
+     - They load with the atom's first pair only. An assertion checks
+       that a later pair finds the same atom at the head.
+     - Every bench run (``later_pair_same_atom``).
+   * - 23
+     - shown, fixed
+     - The plan still asked for lockup latches between the tile's clock
+       branches and gave the tile's insertion as 160 ps.
+     - The plan states the release 1.2 chains and insertion.
+     - Read in the plan.
+   * - 24
+     - shown, fixed
+     - The capture check, that no word arrives on a column bus at an
+       untracked edge, fires after a scan shift, which leaves words in the
+       unload registers.
+     - The check is off while ``scan_en`` is high. A scan test ends with a
+       reset.
+     - Every bench run.
+   * - 25
+     - not a fault here
+     - Without the inner lockup latches, the links between the tile's
+       branches need hold padding in shift mode.
+     - Hold repair times the links with ``scan_en`` free, and the sign-off
+       times the shift mode at every corner.
+     - Run 049: hold in the shift mode; the own scan-shift check.

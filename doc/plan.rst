@@ -403,11 +403,11 @@ Size
 ----
 
 The plan started from a tile of 26,000 cells and a top of 14,000, tiles
-excluded, about 430,000 for the array. Synthesis gives 24,290 for the tile
-and 21,436 for the top, so the array has 410,076 cells from synthesis. Layout
-adds buffering to both levels, and the routed array holds
-16 x 27,212 + 28,021 = 463,413 placed cells (tile of run 042, top of run
-046).
+excluded, about 430,000 for the array. In release 1.2 synthesis gives 24,091
+for the tile and 21,310 for the top, so the array has 406,766 cells from
+synthesis. Layout adds buffering to both levels, and the routed array holds
+16 x 27,164 + 28,095 = 462,719 placed cells (run 049). Release 1.1 held
+16 x 27,212 + 28,021 = 463,413 (tile of run 042, top of run 046).
 
 The top's excess over its plan is logic. Its 9,914 flops are fixed by the
 buffers that the specification needs, and each FIFO entry is read through
@@ -480,12 +480,160 @@ stitch (178 lockup latches between clock branches, four at the chain ends
 and the port buffers). So 6,080 of the top's 28,021 cells, and 3,107 of the
 tile's 27,212, are buffering and clocking rather than logic.
 
+In release 1.2 (run 049) the tile's 27,164 cells are 20,721 kept from
+synthesis, 3,460 rebuilt by timing repair, 785 hold buffers, 1,259 repair
+buffers, 696 port buffers, 231 clock tree cells and 12 cells of the scan
+stitch (the four latches at the chain ends and the port buffers). The 178
+latches between branches gave way to about 180 more hold buffers. The top's
+28,095 cells are 21,452 kept from synthesis, 310 rebuilt by timing repair,
+2,014 hold cells, 2,964 repair buffers, 643 clock tree cells, 529 port
+buffers, 123 cells of the scan stitch and 60 ties and their drivers.
+
+Power
+-----
+
+Release 1.1 spends 10.52 mW in one tile and 176.9 mW in the top with its
+sixteen tiles, at TT on the bench's ``workload`` run at 1.0 GHz. The
+sign-off counts every tile at the power of ``u_tile_r0_c0``, the tile of
+row 0 and column 0, whose ports the workload drives. ``scripts/power_breakdown.py``
+sorts the sign-off's power table by class, by unit and by level (runs 047
+and 048). Leakage is a class of its own, and the other classes count
+internal and switching power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 14
+
+   * - class
+     - tile mW
+     - tile share
+     - top alone mW
+     - array mW
+   * - clock tree
+     - 1.96
+     - 18.6%
+     - 1.89
+     - 33.2
+   * - clock gates
+     - 0.19
+     - 1.8%
+     - 0.03
+     - 3.1
+   * - flops
+     - 3.91
+     - 37.1%
+     - 3.10
+     - 65.6
+   * - scan lockup latches
+     - 0.04
+     - 0.4%
+     - 0.01
+     - 0.7
+   * - hold cells
+     - 0.05
+     - 0.5%
+     - 0.10
+     - 0.9
+   * - combinational logic
+     - 4.29
+     - 40.7%
+     - 3.32
+     - 71.9
+   * - leakage
+     - 0.09
+     - 0.8%
+     - 0.05
+     - 1.5
+   * - total
+     - 10.52
+     - 100%
+     - 8.50
+     - 176.9
+
+By unit, the pair pipeline takes 6.02 mW of the tile (57%): 2.29 mW in its
+1,391 flops, 3.18 mW in its arithmetic and 0.56 mW in its clock branches. A
+flop whose clock runs in every cycle draws about 1.26 uW at TT even when its
+data stands still, and its share of the leaf buffers comes on top, so the
+registers that load in every cycle without need are the first thing to
+stop. The targets of release 1.2 are 9.47 mW for the tile and 159.2 mW for
+the array, 10% below release 1.1, with every other limit kept.
+
+Clock tree
+~~~~~~~~~~
+
+The tile's tree had 395 leaf buffers, 386 of them SLVT BUFx12f, each
+driving about 17 pins under a skew bound of 20 ps. Every gate's branch
+already stands below its gate, so a stopped group stops its buffers. The
+leaves now drive up to 64 pins each at a slew aim of 60 ps at SS (about
+50 ps at TT, under the 60 ps limit), with SLVT BUFx12f and BUFx16f. The tree
+falls to about 260 cells, its wires from 17,400 um to 15,000 um and its
+insertion from 173 to 189 ps to 166 to 179 ps at SS, the skew bound
+unchanged. At the clock tree stage, with the workload's activity, this
+saves about 0.35 mW. Weaker LVT leaves of 32 to 48 pins needed 600 to 700
+cells, 40 ps more insertion and more power, so they were dropped (run 048).
+
+The top's tree is built again against the new tile views with the
+settings of release 1.1, so the strips come level with the tiles' new
+latest register. The strips' 17-level tree stays, without a trunk from the
+array's middle.
+
+Registers
+~~~~~~~~~
+
+Every stage register of the pipeline is read by the next stage, and every
+stage is clocked only when its valid bit is set (74% of the workload's
+cycles), so the pipeline keeps its registers. Three groups loaded in every
+cycle for nothing:
+
+- The tile's unload register loads zero in every cycle but the one after a
+  read (113 flops, 0.17 mW with their leaf). Its clock now runs only in
+  reset, in the cycle that loads a word and while it holds a nonzero word,
+  so a word that a scan shift leaves in it is cleared in the next cycle as
+  before.
+- A tile of column 0 ignores its west force lane, but the lane buffer's open
+  entry loaded the pins in every cycle (113 flops, 0.21 mW). Its entries are
+  no longer clocked in column 0. This saves power only in the four tiles of
+  column 0, while the sign-off counts all sixteen tiles at the measured
+  tile's figure, so the array's real saving is a quarter of what the
+  sign-off adds up for it.
+- The south strip's four column capture registers (476 flops, 0.84 mW with
+  their tree) loaded the column buses in every cycle, though a bus carries a
+  word only at the edge that the unload sequencer tracks. They are now
+  clocked at that edge alone, and an assertion checks that no word arrives
+  at another edge. Their gate takes its clock one level up the top's tree,
+  where their leaves took it in release 1.1 for hold from the row-3 tiles.
+
+The issue register loads the atom's coordinates for each of its pairs,
+though they change only with the atom (88 flops, about 0.05 mW). That is
+left as it is: its enable would only repeat a value.
+
+Each tile chain joined the flops of one clock branch after another with a
+lockup latch between branches, 178 latches clocked with their branches
+(0.04 mW in the latches, and their clock pins on the leaf nets). The
+tile's tree is balanced across its branches, so the tile keeps only the
+four latches at the chain ends and hold repair pads the 178 links between
+branches. The strips keep their latches, since their branches are clocked
+at different depths on purpose.
+
+Logic and flavours
+~~~~~~~~~~~~~~~~~~
+
+Placement and the repairs in the placement, clock tree and global route
+stages price the workload's power, played at the tile's ports, against
+area and time. At the clock tree stage this took 0.27 mW, most of it in
+the logic and in fewer SLVT cells (11% to 5%). After routing, a flop or a
+logic cell whose paths all keep 25 ps of setup at SS takes the next slower
+flavour of the same footprint (an RVT flop's clock pin draws about 7% less
+than an LVT one's), and cells on paths under 3 ps of setup take the next
+faster one where hold allows. Neither needs new wires.
+
+
 Clock, reset and test
 ---------------------
 
 - One clock ``clk`` and one tree per level. The tile's tree is built with a
-  bounded skew from strong buffers, which keeps its insertion near 160 ps at
-  SS. The top drives the tiles' ``clk`` pins through an H-tree of its own
+  bounded skew from strong buffers, each leaf driving up to 64 pins, which
+  keeps its insertion near 170 ps at SS. The top drives the tiles' ``clk`` pins through an H-tree of its own
   along the channels, with a driver beside each tile's pin, and the tree
   builder balances the strip registers against it, the tiles' insertion
   included (run 024). The clock pins sit on the tiles' west edges, so the
@@ -522,9 +670,12 @@ Clock, reset and test
   the west edge to ``scan_out`` on the east edge, each ending in a lockup
   latch, and four chains in the strips. A chain takes the flops of one
   clock branch (one gate's, or the free branch) after another, in the order
-  of its walk, with a lockup latch on the launching flop's clock between
-  branches, so that no link joins two branches of different insertion
-  delay (runs 041 and 042).
+  of its walk. In the strips a lockup latch on the launching flop's clock
+  stands between branches, so that no link joins two branches of different
+  insertion delay (runs 041 and 042). The tile's branches are balanced by
+  its tree, so its chains keep only the latches at their ends, and hold
+  repair, which times the links with ``scan_en`` free, pads the links
+  between branches (run 048).
 - Tile ports are timed against the mean clock arrival at the tile's
   registers. A tile-to-tile link keeps about 150 ps inside each tile (800 ps
   of input and output delay), the column bus keeps 120 ps for its
