@@ -352,3 +352,16 @@ flavour swaps after routing. Each row is a finding that a case showed.
      - Hold repair times the links with ``scan_en`` free, and the sign-off
        times the shift mode at every corner.
      - Run 049: hold in the shift mode; the own scan-shift check.
+
+In the power review's sign-off runs (run 049) the tile's draw left two
+mutants alive. Survivor 107 is release 1.1's survivor 104, the stuck
+column-0 term of ``west_force_valid``, under a new number. Survivor 26
+sticks the stage-6 priming term of the new range gate at 0, so that the
+stage's scaled-charge register keeps its power-up value until the first
+pair inside the cutoff. In two-state simulation that value meets a zero
+interpolated force and no output changes; in four-state simulation it
+carries X into the force. The pipeline's unit test now starts with pairs
+outside the cutoff, and its four-state run fails for this mutant and passes
+on the design (commit 7985102). The sign-off's draw counts only the
+design's own bench, so the mutant stays in its count.
+

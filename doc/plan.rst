@@ -564,12 +564,13 @@ Clock tree
 The tile's tree had 395 leaf buffers, 386 of them SLVT BUFx12f, each
 driving about 17 pins under a skew bound of 20 ps. Every gate's branch
 already stands below its gate, so a stopped group stops its buffers. The
-leaves now drive up to 64 pins each at a slew aim of 60 ps at SS (about
-50 ps at TT, under the 60 ps limit), with SLVT BUFx12f and BUFx16f. The tree
-falls to about 260 cells, its wires from 17,400 um to 15,000 um and its
-insertion from 173 to 189 ps to 166 to 179 ps at SS, the skew bound
+leaves now drive up to 64 pins each at a slew aim of 60 ps at SS, with
+SLVT BUFx12f and BUFx16f. The sign-off judges clock slew at TT, where the
+worst is 35.5 ps against the 60 ps limit (run 049). The tree falls to 231
+cells, its wires from 17,400 um to 14,600 um and its insertion from 173 to
+189 ps to 166 to 178 ps at SS by the tree builder's estimate, the skew bound
 unchanged. At the clock tree stage, with the workload's activity, this
-saves about 0.35 mW. Weaker LVT leaves of 32 to 48 pins needed 600 to 700
+saved about 0.35 mW, and the signed-off tree draws 1.40 mW against 1.96. Weaker LVT leaves of 32 to 48 pins needed 600 to 700
 cells, 40 ps more insertion and more power, so they were dropped (run 048).
 
 The top's tree is built again against the new tile views with the
@@ -627,6 +628,69 @@ flavour of the same footprint (an RVT flop's clock pin draws about 7% less
 than an LVT one's), and cells on paths under 3 ps of setup take the next
 faster one where hold allows. Neither needs new wires.
 
+
+Result
+~~~~~~
+
+The signed-off layouts of release 1.2 (run 049) spend 9.10 mW in the tile
+and 153.3 mW in the top with its tiles, 13.5% and 13.3% less than release
+1.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - class
+     - tile mW, 1.1
+     - tile mW, 1.2
+     - top alone mW, 1.1
+     - top alone mW, 1.2
+   * - clock tree
+     - 1.96
+     - 1.40
+     - 1.89
+     - 1.65
+   * - clock gates
+     - 0.19
+     - 0.22
+     - 0.03
+     - 0.04
+   * - flops
+     - 3.91
+     - 3.42
+     - 3.10
+     - 2.52
+   * - lockup latches
+     - 0.04
+     - 0.00
+     - 0.01
+     - 0.01
+   * - hold cells
+     - 0.05
+     - 0.05
+     - 0.10
+     - 0.11
+   * - combinational logic
+     - 4.29
+     - 3.97
+     - 3.32
+     - 3.30
+   * - leakage
+     - 0.09
+     - 0.05
+     - 0.05
+     - 0.04
+   * - total
+     - 10.52
+     - 9.10
+     - 8.50
+     - 7.68
+
+The flops' own power fell by 0.14 mW in the unload register, 0.12 mW in
+the column-0 force buffer, 0.05 mW in the issue register's atom fields and
+0.10 mW on the scaled-charge path, and the threshold swaps took 940 of the
+pipeline's 1,391 flops to RVT. A column-1 tile, whose force buffer works,
+estimates 9.98 mW against 11.12 mW in release 1.1 (run 048).
 
 Clock, reset and test
 ---------------------
