@@ -321,9 +321,9 @@ flavour swaps after routing. Each row is a finding that a case showed.
    * - 21
      - not a fault here
      - The tile's tree aims at 60 ps of slew at SS, the limit's value.
-     - The sign-off judges clock slew at TT, where the aim gives about
-       50 ps.
-     - Run 049: the tile's clock slew at TT.
+     - The sign-off judges clock slew at TT.
+     - Run 049: the tile's worst clock slew at TT is 35.5 ps against the
+       60 ps limit.
    * - 22
      - shown, fixed
      - The issue register loaded an atom's coordinates and charge with
