@@ -48,3 +48,4 @@ run,last_stage,wns_ps,tns_ps,cells,cell_area_um2,utilization,slvt_share,change,h
 047,signoff,70.1,0.0,28021,5467.1,,0.021,"make signoff SIGNOFF_FLAGS=--release from a fresh clone of bbc9d5a into an empty build folder: pia_tile and pia_top SIGNOFF PASS under the release bars (28 and 30 checks, the lock included), record 16 of 16 within 2%; own checks 5 of 5; make handoff 22 views, both PASS; CI 12 of 12; 98 min",9.0,,0,1637
 048,eco,,,27164,4806.5,0.613,0.043,"tile power: release 1.1 broken down by class, unit and level; clock tree, gate and pricing trials judged at the tree stage with the workload's activity; routed trials r2 to r7 (r4 = r7: 9.28 mW estimated, setup +0.4 ps at SS); a column-1 tile 11.12 to 9.98 mW estimated",,,0,785
 049,signoff,0.42,0.0,27164,4806.5,,0.043,"release 1.2 candidate (50acc94): tile whole sign-off with --record, SIGNOFF PASS (27 checks), 9.10 mW; top with a shift budget on its chain ends, recorded checks with --record pass (10), 153.3 mW; own checks 5 of 5, array skew 97.9 ps at SS",2.28,,0,785
+050,signoff,0.42,0.0,27164,4806.5,,0.043,"make signoff SIGNOFF_FLAGS=--release from a fresh clone of 50acc94: pia_tile SIGNOFF PASS (28 checks, record 16 of 16), both DEFs byte-identical to run 049; pia_top stopped at the electrical check, one slew of 326 ps against 320 ps; CI 12 of 12 on 50acc94",2.28,,0,785
