@@ -187,22 +187,22 @@ below is what the node chip's tree must lead the ``clk`` pin by.
      - TT
      - FF
    * - insertion delay, ``clk`` pin to the registers (mean)
-     - 423 ps
-     - 320 ps
-     - 265 ps
+     - 497 ps
+     - 366 ps
+     - 292 ps
    * - ``clk`` pin load (timing views)
      - 2.72 fF
      - 2.92 fF
      - 3.22 fF
    * - skew over every register of the array (limit 100 ps)
-     - 63.7 ps
+     - 94.6 ps
      -
-     - 41.1 ps
+     - 68.4 ps
 
 The insertion delay is the sign-off's mean clock arrival at the registers
-(run 047), the reference from which every port budget counts, and the skew
-that over all 117,454 registers of the array in flat timing (run 047). The
-port registers keep within 33.6 ps of the mean at SS (the sign-off allows
+(run 051), the reference from which every port budget counts, and the skew
+that over all registers of the array in flat timing (run 051). The port
+registers keep within 42.9 ps of the mean at SS (the sign-off allows
 50 ps).
 
 Reset
@@ -268,20 +268,22 @@ every port.
        with a lockup latch at the end of each tile's part
      - ``scan_in`` on the west edge level with the column-0 tile pin,
        ``scan_out`` on the east edge level with the column-3 tile pin
-     - 6,568 flops each, four tiles of 1,642 (run 047)
+     - 6,572 flops each, four tiles of 1,643 (run 049)
    * - 16 to 19
      - the registers of the three strips, from the north end of the west
        strip round to the north end of the east strip, with a lockup latch
        before ``scan_out``
      - near the north corners of the west and east edges
-     - 2,445, 2,528, 2,482 and 2,459 flops (run 047)
+     - 2,452, 2,512, 2,430 and 2,520 flops (run 049)
 
 The lockup latches (``DLLx1_ASAP7_75t_R``) are open while ``clk`` is low, so
 each chain's last bit changes after the falling edge and the next element gets
 half a cycle of hold. ``scan_out`` therefore changes in the second half of
-the cycle. Inside the tiles and the strips, chains also pass through a lockup
-latch wherever they go from one clock branch to another (178 in each tile, 60
-in the strips); these latches add no place to the chain.
+the cycle. Inside the strips, chains also pass through a lockup latch
+wherever they go from one clock branch to another (64 in the strips); these
+latches add no place to the chain. The tiles' chains have no such latches
+since release 1.2: the tile's tree is balanced across its branches, and hold
+repair pads the links between them.
 
 Sign-off holds ``scan_en`` constant in both modes, so only the flow's
 constraints time its switching. They give the path from the ``scan_en`` pin,
@@ -328,24 +330,29 @@ each rail at every M9 strap under each of its pads.
      - value
      - run
    * - static IR drop, top grid
-     - 0.62% VDD and 0.74% VSS
-     - 047
+     - 0.56% VDD and 0.64% VSS
+     - 051
    * - static IR drop, tile
-     - 0.31% VDD, 0.32% VSS
-     - 047
+     - 0.39% VDD, 0.37% VSS
+     - 049
    * - power, ``pia_top`` with its sixteen tiles
-     - 176.9 mW
-     - 047
+     - 153.3 mW (release 1.1: 176.9 mW)
+     - 049
+   * - power, ``pia_top`` alone
+     - 7.68 mW (release 1.1: 8.50 mW)
+     - 049
    * - power, one ``pia_tile``
-     - 10.52 mW
-     - 047
+     - 9.10 mW (release 1.1: 10.52 mW)
+     - 049
 
 Power is the sign-off's figure at TT in functional mode at 1.0 GHz, on the
 final netlist with extracted parasitics. The activity is that of the bench's
-``workload`` run, which sustains 16 pairs per cycle (run 047). The
+``workload`` run, which sustains 16 pairs per cycle (runs 049 and 051). The
 tile's figure is that of ``u_tile_r0_c0`` in the same run, and the top counts
 each of its sixteen tiles at that figure. Both power figures stand in
-runs/signoff.csv.
+runs/signoff.csv. A tile of column 0 does not clock its west force buffer,
+which the other columns use, so a tile of columns 1 to 3 draws more: 9.98 mW
+by our estimate with its own activity (run 048).
 
 Hand-off figures
 ----------------
@@ -405,14 +412,14 @@ Facing pins between neighbouring tiles:
      -
      - 24
      - 4,464
-     - 0.000 um (run 047)
+     - 0.000 um (run 051)
    * - top scan ports to the tiles
      - ``scan_in[15:0]`` to column 0, column 3 to ``scan_out[15:0]``
      - 32
      - 32
      - not measured
 
-Run 047 measured the 4,464 pairs and found the worst of all of them at
+Run 051 measured the 4,464 pairs and found the worst of all of them at
 0.000 um. The split by interface is counted from the tile's ports.
 
 No check measures the offset between the top's chain ports and the tile
@@ -431,13 +438,13 @@ Channels, all between tiles of one orientation at a 95.04 um pitch:
    * - between columns
      - c0/c1, c1/c2 and c2/c3 in each row
      - 12
-     - 4.32 um (run 047)
+     - 4.32 um (run 051)
    * - between rows
      - r0/r1, r1/r2 and r2/r3 in each column
      - 12
-     - 4.32 um (run 047)
+     - 4.32 um (run 051)
 
-Run 047 found the narrowest and widest channel of each kind equal, against a
+Run 051 found the narrowest and widest channel of each kind equal, against a
 limit of 10 um.
 
 Neighbour paths, from flat timing across both levels (setup at SS, hold at FF),
@@ -454,44 +461,44 @@ the worst of the twelve links of each class:
      - run
    * - atom lane
      - east
-     - +663.3 ps
-     - +38.2 ps
-     - 047
+     - +655.7 ps
+     - +45.1 ps
+     - 051
    * - force lane
      - east
-     - +665.5 ps
-     - +35.6 ps
-     - 047
+     - +638.4 ps
+     - +40.7 ps
+     - 051
    * - reset relay
      - east
-     - +684.9 ps
-     - +53.7 ps
-     - 047
+     - +668.1 ps
+     - +57.2 ps
+     - 051
    * - atom credit
      - west
-     - +681.4 ps
-     - +40.5 ps
-     - 047
+     - +655.5 ps
+     - +46.9 ps
+     - 051
    * - force credit
      - west
-     - +683.9 ps
-     - +47.4 ps
-     - 047
+     - +665.2 ps
+     - +57.4 ps
+     - 051
    * - column bus
      - south
-     - +284.9 ps
-     - +68.2 ps
-     - 047
+     - +299.0 ps
+     - +52.8 ps
+     - 051
    * - unload command
      - north
-     - +676.5 ps
-     - +42.2 ps
-     - 047
+     - +656.0 ps
+     - +47.2 ps
+     - 051
    * - paths between the strips and the tiles, and all others of the top
      -
-     - +70.1 ps
+     - +74.7 ps
      - +9.0 ps
-     - 047
+     - 051
 
 The flat-timing check has no class for the links between the strips and the
 tiles; the top's sign-off times them on the tile's Liberty, and its worst
@@ -500,29 +507,32 @@ slack over every path of the top stands in the last row.
 What the sign-off of these views does not cover
 -----------------------------------------------
 
-- DRC reads a sample of windows: 36 of the tile's 100 and 336 of 1,680 of
-  the top's (run 047). Markers of rules that stock blocks break too are
-  counted and not judged (395,836 in the top, run 047).
+- DRC reads a sample of windows: 36 of the tile's 100 (run 050) and
+  336 of 1680 of the top's (run 051). Markers of rules that stock blocks
+  break too are counted and not judged (391776 in the top, run 051).
 - LVS traces metal to pins and extracts no devices, since the kit has no LVS
   deck. The top's LVS does not look inside the tiles, which the tile's own run
-  checks (run 047).
+  checks (runs 050 and 051).
 - No antenna check runs, since the kit has no antenna rules (not applicable
-  at either level in run 047).
+  at either level in runs 050 and 051).
 - Sign-off times the top on the tile's Liberty. Flat timing across both
   levels, the tile's Liberty against its layout and the agreement of the two
-  levels' budgets are judged only by our own flat-timing check (run 047).
+  levels' budgets are judged only by our own flat-timing check (run 051).
 - The hand-off SDCs are not what sign-off read. It read the project's
   constraints, which pick the reference register in each corner's session,
   while the written files fix one register chosen over SS and FF. We check that
   they read back cleanly on the hand-off views, not that they time the same.
-- Two mutants survive, and both are equivalent at the ports they are judged
-  at (doc/design_review.rst, third review): in the tile, a stuck column-0 term
-  of the west force valid, which only fills a buffer that a column-0 tile never
-  reads; in the top, the reset of one tile's slot register, whose value never
-  travels with a valid bit.
+- Mutants survive in the tile's draw: a stuck column-0 term of the west force
+  valid, which changes no output of a column-0 tile, and a stuck priming term
+  of the pipeline's new range gate, which only four-state simulation sees and
+  the pipeline's unit test catches; and, in the top's draw, the reset of one
+  tile's slot register, whose value never travels with a valid bit
+  (doc/design_review.rst).
 - The scan ports' offsets to the tile pins they face are not measured. The
-  top's 1,637 hold cells (run 046) stand mostly between the tiles and the
+  top's 2,168 hold cells (run 051) stand mostly between the tiles and the
   east and south strips, whose tree reaches them after the tiles' boundary
   registers.
+- The sign-off counts every tile at the power of the measured column-0 tile.
+  A column-1 tile draws about 9.98 mW by our estimate (run 048).
 - CI synthesizes the top but does not place it. The top's layout is checked
   only by ``make ci-top`` and ``make signoff`` outside CI.

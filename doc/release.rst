@@ -1,6 +1,65 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of Nakusp-PIA is the design of commit b54b766, not yet tagged. It spends 10% less
+power on the bench's ``workload`` run than release 1.1, at the same
+function, outlines, pins and clock, with every limit still met:
+
+- Registers that loaded in every cycle for nothing stop their clocks: the
+  tile's unload register outside a read, the west force buffer of the
+  column-0 tiles, the issue register's atom fields after an atom's first
+  pair, the pipeline's scaled-charge path for pairs outside the cutoff,
+  and the south strip's column capture registers outside the tracked edge.
+  The bench, latency (28 cycles), pair rate (16 a cycle) and single-cycle
+  accumulate are unchanged.
+- The tile's clock tree has leaves of up to 64 pins: 231 clock cells
+  against 421, and a mean clock arrival of 152 ps at SS.
+- The tile's chains keep only the lockup latches at their ends.
+- Placement and repair of the tile price the workload's power, played at
+  the measured tile's ports, and after routing every cell with setup to
+  spare takes a slower flavour (8,254 cells, 940 of the pipeline's 1,391
+  flops to RVT), and cells on paths short of a 12 ps target a faster one.
+- The sign-off holds the power targets as goals: at most 9.47 mW for the
+  tile and 159.2 mW for the top with its tiles.
+- The top's flow holds the chain ends to their shift budget behind the
+  tree, which the functional constraints leave without a setup check.
+- ``make tile-stage-power`` gives the tile's power at any layout stage with
+  the workload's activity, and ``make power-breakdown`` sorts the
+  sign-off's power by class, unit and level.
+
+A fresh clone of commit 50acc94 was built into an empty build folder with
+``make signoff SIGNOFF_FLAGS=--release`` (run 050). The tile gave SIGNOFF
+PASS under the release bars with 28 checks, the lock, the power goal and
+the record included, and both routed DEFs came out byte for byte as in the
+working checkout (run 049). The top's sign-off failed its electrical check
+on one slew, 326 ps against the 320 ps limit on a long single-load wire,
+and the run was stopped. The top's last slew repair now keeps a 20% margin
+(commit b54b766, which leaves the tile unchanged), and the top was built
+again and signed off whole with ``--record`` in the working checkout:
+SIGNOFF PASS with 29 checks (run 051). All five own checks pass on
+those layouts. CI passed 12 of 12 steps on commit 50acc94, from a fresh
+clone with an empty HOME and only the system's directories on PATH.
+
+A fresh-clone run of commit b54b766 under the release bars, and ``make
+handoff`` from it, are still to run before release 1.2 is tagged.
+
+Known limits of release 1.2: those of release 1.1, and these:
+
+- The array's skew is 94.6 ps at SS, against 63.7 ps in release 1.1 and the
+  limit of 100 ps (run 051).
+
+- The tile's setup at SS is +0.42 ps, below release 1.1's +2.57 ps, on the
+  same kind of port path (a credit input at its 150 ps inside the tile).
+- The top holds 2,168 hold cells, over the aim of 2,000 that
+  release 1.1 met with 1,637.
+- The sign-off counts every tile at the power of a column-0 tile, whose west
+  force lane is idle and now unclocked. A column-1 tile estimates 9.98 mW
+  against 11.12 mW in release 1.1 (run 048), so the real array saves about
+  11% in its tiles, where the sign-off's sum says 13.5%.
+
 Release 1.1
 -----------
 

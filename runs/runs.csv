@@ -49,3 +49,4 @@ run,last_stage,wns_ps,tns_ps,cells,cell_area_um2,utilization,slvt_share,change,h
 048,eco,,,27164,4806.5,0.613,0.043,"tile power: release 1.1 broken down by class, unit and level; clock tree, gate and pricing trials judged at the tree stage with the workload's activity; routed trials r2 to r7 (r4 = r7: 9.28 mW estimated, setup +0.4 ps at SS); a column-1 tile 11.12 to 9.98 mW estimated",,,0,785
 049,signoff,0.42,0.0,27164,4806.5,,0.043,"release 1.2 candidate (50acc94): tile whole sign-off with --record, SIGNOFF PASS (27 checks), 9.10 mW; top with a shift budget on its chain ends, recorded checks with --record pass (10), 153.3 mW; own checks 5 of 5, array skew 97.9 ps at SS",2.28,,0,785
 050,signoff,0.42,0.0,27164,4806.5,,0.043,"make signoff SIGNOFF_FLAGS=--release from a fresh clone of 50acc94: pia_tile SIGNOFF PASS (28 checks, record 16 of 16), both DEFs byte-identical to run 049; pia_top stopped at the electrical check, one slew of 326 ps against 320 ps; CI 12 of 12 on 50acc94",2.28,,0,785
+051,signoff,74.7,0.0,28297,,,0.014,"top with a 20% slew margin in its last repair (b54b766), built in the working checkout and signed off whole with --record: SIGNOFF PASS (29 checks), 153.3 mW with its tiles, port skew 42.9 ps; own checks 5 of 5, array skew 94.6 ps at SS",9.0,,0,2168

@@ -15,15 +15,15 @@ pia_tile,timed_endpoints,27224
 pia_tile,wire_length_um,156051
 pia_top,bench_latency_cycles,28
 pia_top,bench_pairs_per_cycle,16
-pia_top,cell_area_um2,5492.07
+pia_top,cell_area_um2,5492.45
 pia_top,core_area_um2,158761
 pia_top,die_area_um2,163109
 pia_top,excepted_endpoints,20
 pia_top,exceptions,3
-pia_top,hold_slack_ns,0.008635
+pia_top,hold_slack_ns,0.008963
 pia_top,period_ns,1
-pia_top,power_mw,153.26
-pia_top,setup_slack_ns,0.077395
+pia_top,power_mw,153.256
+pia_top,setup_slack_ns,0.074694
 pia_top,synth_cells,21280
 pia_top,timed_endpoints,47370
-pia_top,wire_length_um,454765
+pia_top,wire_length_um,454826
