@@ -200,8 +200,8 @@ below is what the node chip's tree must lead the ``clk`` pin by.
      - 68.4 ps
 
 The insertion delay is the sign-off's mean clock arrival at the registers
-(run 051), the reference from which every port budget counts, and the skew
-that over all registers of the array in flat timing (run 051). The port
+(run 052), the reference from which every port budget counts, and the skew
+that over all registers of the array in flat timing (run 052). The port
 registers keep within 42.9 ps of the mean at SS (the sign-off allows
 50 ps).
 
@@ -268,13 +268,13 @@ every port.
        with a lockup latch at the end of each tile's part
      - ``scan_in`` on the west edge level with the column-0 tile pin,
        ``scan_out`` on the east edge level with the column-3 tile pin
-     - 6,572 flops each, four tiles of 1,643 (run 049)
+     - 6,572 flops each, four tiles of 1,643 (run 052)
    * - 16 to 19
      - the registers of the three strips, from the north end of the west
        strip round to the north end of the east strip, with a lockup latch
        before ``scan_out``
      - near the north corners of the west and east edges
-     - 2,452, 2,512, 2,430 and 2,520 flops (run 049)
+     - 2,452, 2,512, 2,430 and 2,520 flops (run 052)
 
 The lockup latches (``DLLx1_ASAP7_75t_R``) are open while ``clk`` is low, so
 each chain's last bit changes after the falling edge and the next element gets
@@ -331,23 +331,23 @@ each rail at every M9 strap under each of its pads.
      - run
    * - static IR drop, top grid
      - 0.56% VDD and 0.64% VSS
-     - 051
+     - 052
    * - static IR drop, tile
      - 0.39% VDD, 0.37% VSS
-     - 049
+     - 052
    * - power, ``pia_top`` with its sixteen tiles
      - 153.3 mW (release 1.1: 176.9 mW)
-     - 049
+     - 052
    * - power, ``pia_top`` alone
      - 7.68 mW (release 1.1: 8.50 mW)
-     - 049
+     - 052
    * - power, one ``pia_tile``
      - 9.10 mW (release 1.1: 10.52 mW)
-     - 049
+     - 052
 
 Power is the sign-off's figure at TT in functional mode at 1.0 GHz, on the
 final netlist with extracted parasitics. The activity is that of the bench's
-``workload`` run, which sustains 16 pairs per cycle (runs 049 and 051). The
+``workload`` run, which sustains 16 pairs per cycle (run 052). The
 tile's figure is that of ``u_tile_r0_c0`` in the same run, and the top counts
 each of its sixteen tiles at that figure. Both power figures stand in
 runs/signoff.csv. A tile of column 0 does not clock its west force buffer,
@@ -412,14 +412,14 @@ Facing pins between neighbouring tiles:
      -
      - 24
      - 4,464
-     - 0.000 um (run 051)
+     - 0.000 um (run 052)
    * - top scan ports to the tiles
      - ``scan_in[15:0]`` to column 0, column 3 to ``scan_out[15:0]``
      - 32
      - 32
      - not measured
 
-Run 051 measured the 4,464 pairs and found the worst of all of them at
+Run 052 measured the 4,464 pairs and found the worst of all of them at
 0.000 um. The split by interface is counted from the tile's ports.
 
 No check measures the offset between the top's chain ports and the tile
@@ -438,13 +438,13 @@ Channels, all between tiles of one orientation at a 95.04 um pitch:
    * - between columns
      - c0/c1, c1/c2 and c2/c3 in each row
      - 12
-     - 4.32 um (run 051)
+     - 4.32 um (run 052)
    * - between rows
      - r0/r1, r1/r2 and r2/r3 in each column
      - 12
-     - 4.32 um (run 051)
+     - 4.32 um (run 052)
 
-Run 051 found the narrowest and widest channel of each kind equal, against a
+Run 052 found the narrowest and widest channel of each kind equal, against a
 limit of 10 um.
 
 Neighbour paths, from flat timing across both levels (setup at SS, hold at FF),
@@ -463,42 +463,42 @@ the worst of the twelve links of each class:
      - east
      - +655.7 ps
      - +45.1 ps
-     - 051
+     - 052
    * - force lane
      - east
      - +638.4 ps
      - +40.7 ps
-     - 051
+     - 052
    * - reset relay
      - east
      - +668.1 ps
      - +57.2 ps
-     - 051
+     - 052
    * - atom credit
      - west
      - +655.5 ps
      - +46.9 ps
-     - 051
+     - 052
    * - force credit
      - west
      - +665.2 ps
      - +57.4 ps
-     - 051
+     - 052
    * - column bus
      - south
      - +299.0 ps
      - +52.8 ps
-     - 051
+     - 052
    * - unload command
      - north
      - +656.0 ps
      - +47.2 ps
-     - 051
+     - 052
    * - paths between the strips and the tiles, and all others of the top
      -
      - +74.7 ps
      - +9.0 ps
-     - 051
+     - 052
 
 The flat-timing check has no class for the links between the strips and the
 tiles; the top's sign-off times them on the tile's Liberty, and its worst
@@ -507,17 +507,17 @@ slack over every path of the top stands in the last row.
 What the sign-off of these views does not cover
 -----------------------------------------------
 
-- DRC reads a sample of windows: 36 of the tile's 100 (run 050) and
-  336 of 1680 of the top's (run 051). Markers of rules that stock blocks
-  break too are counted and not judged (391776 in the top, run 051).
+- DRC reads a sample of windows: 36 of the tile's 100 and
+  336 of 1680 of the top's (run 052). Markers of rules that stock blocks
+  break too are counted and not judged (391776 in the top, run 052).
 - LVS traces metal to pins and extracts no devices, since the kit has no LVS
   deck. The top's LVS does not look inside the tiles, which the tile's own run
-  checks (runs 050 and 051).
+  checks (run 052).
 - No antenna check runs, since the kit has no antenna rules (not applicable
-  at either level in runs 050 and 051).
+  at either level in run 052).
 - Sign-off times the top on the tile's Liberty. Flat timing across both
   levels, the tile's Liberty against its layout and the agreement of the two
-  levels' budgets are judged only by our own flat-timing check (run 051).
+  levels' budgets are judged only by our own flat-timing check (run 052).
 - The hand-off SDCs are not what sign-off read. It read the project's
   constraints, which pick the reference register in each corner's session,
   while the written files fix one register chosen over SS and FF. We check that
@@ -528,10 +528,11 @@ What the sign-off of these views does not cover
   the pipeline's unit test catches; and, in the top's draw, the reset of one
   tile's slot register, whose value never travels with a valid bit
   (doc/design_review.rst).
-- The scan ports' offsets to the tile pins they face are not measured. The
-  top's 2,168 hold cells (run 051) stand mostly between the tiles and the
-  east and south strips, whose tree reaches them after the tiles' boundary
-  registers.
+- The scan ports' offsets to the tile pins they face are not measured.
+- The top's 2,168 hold cells (run 052) are over the aim of 2,000. Most of
+  them pad the paths from the tiles into the east strip's force FIFO
+  entries and the south strip's capture registers, found at global route
+  (run 053).
 - The sign-off counts every tile at the power of the measured column-0 tile.
   A column-1 tile draws about 9.98 mW by our estimate (run 048).
 - CI synthesizes the top but does not place it. The top's layout is checked

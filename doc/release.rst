@@ -4,9 +4,10 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 of Nakusp-PIA is the design of commit b54b766, not yet tagged. It spends 10% less
-power on the bench's ``workload`` run than release 1.1, at the same
-function, outlines, pins and clock, with every limit still met:
+Release 1.2 of Nakusp-PIA is commit 93115d6, whose design is that of
+commit b54b766. It spends 10% less power on the bench's ``workload`` run
+than release 1.1, at the same function, outlines, pins and clock, with
+every limit still met:
 
 - Registers that loaded in every cycle for nothing stop their clocks: the
   tile's unload register outside a read, the west force buffer of the
@@ -43,18 +44,26 @@ SIGNOFF PASS with 29 checks (run 051). All five own checks pass on
 those layouts. CI passed 12 of 12 steps on commit 50acc94, from a fresh
 clone with an empty HOME and only the system's directories on PATH.
 
-A fresh-clone run of commit b54b766 under the release bars, and ``make
-handoff`` from it, are still to run before release 1.2 is tagged.
+A fresh clone of commit 93115d6 was then built into an empty build folder
+with ``make signoff SIGNOFF_FLAGS=--release`` (run 052): SIGNOFF PASS for
+the tile with 28 checks and for the top with 30, the lock, the power goals
+and the record included, both routed DEFs byte for byte as in runs 050 and
+051, and all five own checks passed. ``make handoff`` in the same clone
+gathered the views of both levels, and CI passed 12 of 12 steps on
+93115d6 from a fresh clone with an empty HOME.
 
 Known limits of release 1.2: those of release 1.1, and these:
 
 - The array's skew is 94.6 ps at SS, against 63.7 ps in release 1.1 and the
-  limit of 100 ps (run 051).
-
+  limit of 100 ps, and the top's port skew 42.9 ps against 50 ps (run 052).
+  The top's tree builder kept to one family of LVT buffers, which by its
+  own estimate adds 19% to the tree's latency, and the east and south
+  strips' registers spread by 67 ps each (run 053).
 - The tile's setup at SS is +0.42 ps, below release 1.1's +2.57 ps, on the
   same kind of port path (a credit input at its 150 ps inside the tile).
 - The top holds 2,168 hold cells, over the aim of 2,000 that
-  release 1.1 met with 1,637.
+  release 1.1 met with 1,637. Most of them pad the paths from the tiles
+  into the strips' gated registers, found at global route (run 053).
 - The sign-off counts every tile at the power of a column-0 tile, whose west
   force lane is idle and now unclocked. A column-1 tile estimates 9.98 mW
   against 11.12 mW in release 1.1 (run 048), so the real array saves about

@@ -22,7 +22,7 @@ lock and the power goal included.
      - 9.10 mW
    * - setup at SS, TT, FF
      - +2.57, +53.5, +79.0 ps
-     - +0.42, +50.9, +65.9 ps
+     - +0.42, +50.9, +73.9 ps (corrected from +65.9, a slip; run 052)
    * - hold at SS, TT, FF
      - +14.7, +7.5, +2.26 ps
      - +20.3, +9.6, +2.28 ps

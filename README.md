@@ -27,15 +27,16 @@ pins, its chains keep only their end latches, and placement, repair and
 threshold swaps after routing price the workload's power (doc/plan.rst,
 "Power"; runs 048 to 050).
 
-The design of commit b54b766 gives SIGNOFF PASS at both levels. The tile
-passed from a fresh clone under the release bars (run 050, 28 checks, the
-record 16 of 16; the clone was of 50acc94, whose tile is the same as
-b54b766's). The top, after a fix to one slew that the fresh-clone run
-found, was signed off whole with `--record` in the working checkout (run
-051, 29 checks). All five own checks pass (run 051), signoff/pending is
-empty, and CI passed 12 of 12 steps on 50acc94 from a fresh clone with an
-empty HOME. A fresh-clone run of the final commit under the release bars,
-and `make handoff` from it, have not run, so release 1.2 is not tagged yet.
+Release 1.2 is commit 93115d6, whose design is that of commit b54b766. A
+fresh clone of it, built into an empty folder with `make signoff
+SIGNOFF_FLAGS=--release`, gave SIGNOFF PASS for both levels under the
+release bars (run 052: the tile with 28 checks and the top with 30, the
+lock, the power goals and the record of 16 figures each included), and all
+five own checks pass. Both routed DEFs equal those of runs 050 and 051
+byte for byte. `make handoff` in that clone gathered the 22 views (their
+manifest is runs/052-handoff-manifest.csv), CI passed 12 of 12 steps on
+93115d6 from a fresh clone with an empty HOME, and signoff/pending is
+empty.
 
 The sign-off counts every tile at the power of the column-0 tile it
 measures, whose unclocked west force lane saves power that columns 1 to 3
@@ -50,32 +51,32 @@ leaves open is in doc/release.rst and in the open items below.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| power on the workload at TT, release 1.2 | tile at most 9.47 mW, top with its tiles at most 159.2 mW | tile 9.10 mW, top 153.3 mW (7.68 mW without the tiles) | 050 (tile), 051 (top) | b54b766 |
+| power on the workload at TT, release 1.2 | tile at most 9.47 mW, top with its tiles at most 159.2 mW | tile 9.10 mW, top 153.3 mW (7.68 mW without the tiles) | 052 | b54b766 |
 | power on the workload at TT, release 1.1 | | tile 10.52 mW, top 176.9 mW (8.50 mW without the tiles) | 047 | bbc9d5a |
-| pairs per cycle, every slot and exactly two slots per tile | at least 15.9 | 16.00, each batch held to its floor (one slot: 7.95) | 050 (tile), 051 (top), bench `workload` | b54b766 |
-| latency, ingress to egress | at most 28 cycles | 28 | 050 (tile), 051 (top), bench `latency` | b54b766 |
-| bench runs on the RTL | all | 12 of 12, and the tile's column-0 bench in run 049 | 050 (tile), 051 (top) | b54b766 |
-| coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 100% | 050 (tile), 051 (top) | b54b766 |
-| mutants caught, all and control | 85%, 70% | tile 29 of 30 and 19 of 20, top 30 of 30 and 19 of 20 | 050 (tile), 051 (top) | b54b766 |
-| tile cells, synthesis and placed | planned 26,000 | 24,091 and 27,164 (785 hold buffers; release 1.1: 27,212 and 603) | 050 | b54b766 |
-| top cells, tiles excluded, synthesis | planned 14,000, ceiling 28,000 | 21,280 | 051 | b54b766 |
-| top placed cells and hold cells | aims: 33,000 and 2,000 | 28,297 and 2,168 (release 1.1: 28,021 and 1,637) | 051 | b54b766 |
-| die areas | tile at most 8,230.2 um2, top at most 163,110 um2 | 8,230.1 um2 and 163,109 um2 | 050 (tile), 051 (top) | b54b766 |
-| tile setup at SS, TT, FF (5% OCV) | met | +0.42, +50.9, +65.9 ps | 050 | b54b766 |
-| tile hold at SS, TT, FF | met | +20.3, +9.6, +2.28 ps | 050 | b54b766 |
-| top setup at SS, TT, FF | met | +74.7, +205.9, +270.5 ps | 051 | b54b766 |
-| top hold at SS, TT, FF | met | +28.9, +17.0, +9.0 ps | 051 | b54b766 |
-| port skew at SS, clock slew at TT | 50 ps, 60 ps | tile 4.5 ps and 35.5 ps, top 42.9 ps and 31.5 ps | 050 (tile), 051 (top) | b54b766 |
-| skew across the array | at most 100 ps | 94.6 ps at SS, 68.4 ps at FF (release 1.1: 63.7 and 41.1 ps) | 051, own `flat-timing` | b54b766 |
-| neighbour-path slacks in flat timing | met | worst setup +299.0 ps at SS, worst hold +40.7 ps at FF | 051, own `flat-timing` | b54b766 |
-| every path of the flat design, and those inside the tiles | met | worst setup +10.0 ps at SS and hold +8.1 ps at FF, both inside the tiles | 051, own `flat-timing` | b54b766 |
-| static IR drop | 1.0% tile, 2.0% top | tile 0.39% VDD and 0.37% VSS, top 0.56% VDD and 0.64% VSS | 050 (tile), 051 (top) | b54b766 |
-| SLVT share | at most 35% | tile 4.3%, top 1.4% | 051, own `vt-share` | b54b766 |
-| tile utilization after scan swap | 58% | 57.1% | 051, own `utilization` | b54b766 |
-| tile side, pitch, channels | 2.16 um grid, 8.64 um grid, at most 10 um | 90.72 um, 95.04 um, 4.32 um | 051, own `pin-offsets` | b54b766 |
-| facing pin offset | 0 | 0.000 um on 4,464 pairs | 051, own `pin-offsets` | b54b766 |
-| scan shift through every chain | all | 4 of 4 tile, 20 of 20 top | 051, own `scan-shift` | b54b766 |
-| DRC, LVS | clean | both levels clean (DRC sampled, LVS without devices) | 050 (tile), 051 (top) | b54b766 |
+| pairs per cycle, every slot and exactly two slots per tile | at least 15.9 | 16.00, each batch held to its floor (one slot: 7.95) | 052, bench `workload` | b54b766 |
+| latency, ingress to egress | at most 28 cycles | 28 | 052, bench `latency` | b54b766 |
+| bench runs on the RTL | all | 12 of 12, and the tile's column-0 bench's four runs | 052 | b54b766 |
+| coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 100% | 052 | b54b766 |
+| mutants caught, all and control | 85%, 70% | tile 29 of 30 and 19 of 20, top 30 of 30 and 19 of 20 | 052 | b54b766 |
+| tile cells, synthesis and placed | planned 26,000 | 24,091 and 27,164 (785 hold buffers; release 1.1: 27,212 and 603) | 052 | b54b766 |
+| top cells, tiles excluded, synthesis | planned 14,000, ceiling 28,000 | 21,280 | 052 | b54b766 |
+| top placed cells and hold cells | aims: 33,000 and 2,000 | 28,297 and 2,168 (release 1.1: 28,021 and 1,637) | 052 | b54b766 |
+| die areas | tile at most 8,230.2 um2, top at most 163,110 um2 | 8,230.1 um2 and 163,109 um2 | 052 | b54b766 |
+| tile setup at SS, TT, FF (5% OCV) | met | +0.42, +50.9, +73.9 ps | 052 | b54b766 |
+| tile hold at SS, TT, FF | met | +20.3, +9.6, +2.28 ps | 052 | b54b766 |
+| top setup at SS, TT, FF | met | +74.7, +205.9, +270.5 ps | 052 | b54b766 |
+| top hold at SS, TT, FF | met | +28.9, +17.0, +9.0 ps | 052 | b54b766 |
+| port skew at SS, clock slew at TT | 50 ps, 60 ps | tile 4.5 ps and 35.5 ps, top 42.9 ps and 31.5 ps | 052 | b54b766 |
+| skew across the array | at most 100 ps | 94.6 ps at SS, 68.4 ps at FF (release 1.1: 63.7 and 41.1 ps) | 052, own `flat-timing` | b54b766 |
+| neighbour-path slacks in flat timing | met | worst setup +299.0 ps at SS, worst hold +40.7 ps at FF | 052, own `flat-timing` | b54b766 |
+| every path of the flat design, and those inside the tiles | met | worst setup +10.0 ps at SS and hold +8.1 ps at FF, both inside the tiles | 052, own `flat-timing` | b54b766 |
+| static IR drop | 1.0% tile, 2.0% top | tile 0.39% VDD and 0.37% VSS, top 0.56% VDD and 0.64% VSS | 052 | b54b766 |
+| SLVT share | at most 35% | tile 4.3%, top 1.4% | 052, own `vt-share` | b54b766 |
+| tile utilization after scan swap | 58% | 57.1% | 052, own `utilization` | b54b766 |
+| tile side, pitch, channels | 2.16 um grid, 8.64 um grid, at most 10 um | 90.72 um, 95.04 um, 4.32 um | 052, own `pin-offsets` | b54b766 |
+| facing pin offset | 0 | 0.000 um on 4,464 pairs | 052, own `pin-offsets` | b54b766 |
+| scan shift through every chain | all | 4 of 4 tile, 20 of 20 top | 052, own `scan-shift` | b54b766 |
+| DRC, LVS | clean | both levels clean (DRC sampled, LVS without devices) | 052 | b54b766 |
 
 ## Release 1.1
 
@@ -104,24 +105,31 @@ they run. `build/` is the work area.
 
 ## Open items
 
-- Release 1.2 has no fresh-clone run of its final commit under the release
-  bars: run 050 (commit 50acc94) passed the tile and stopped at the top's
-  electrical check, one slew of 326 ps against 320 ps, and the fixed top
-  (commit b54b766) was signed off whole in the working checkout (run 051).
-  `make handoff` has not run on release 1.2.
 - The top holds 2,168 hold cells, over the aim of 2,000 that release 1.1
-  met with 1,637 (run 051). They stand mostly between the tiles and the
-  east and south strips, which the strips' 17-level tree reaches after the
-  tiles' boundary registers (run 041). A trunk to the strips from the
-  array's middle, as the tiles' H-tree has, would shorten that tree; it is
-  not built.
-- The array's skew is 94.6 ps at SS against the limit of 100 ps, from
-  63.7 ps in release 1.1, and the top's port skew 42.9 ps against 50 ps,
-  from 33.6 ps (run 051). The strips' latest registers now come about 60 ps
-  after the tiles' latest. The cause was not traced.
+  met with 1,637 (run 052). Repair adds 787 at the tree stage and 1,384 at
+  global route, against 926 and 712 in release 1.1. At global route, 647 of
+  the 648 ends under 0 ps of hold at FF run from the tiles into the strips'
+  gated registers: 445 into the east strip's force FIFO entries and 202 into
+  the south strip's capture registers, which release 1.2 puts behind a gate
+  of their own; release 1.1 had 119 such ends. Why the east strip's ends
+  rose from 4 to 445 is not traced. Two trials of the top's tree did not
+  help (run 053), and the strips' 17-level tree has no trunk from the
+  array's middle, as the tiles' H-tree has.
+- The array's skew is 94.6 ps at SS against the limit of 100 ps, from 63.7
+  ps in release 1.1, and the top's port skew 42.9 ps against 50 ps, from
+  33.6 ps (run 052). The top's tree builder now keeps to one family of LVT
+  buffers by its own choice, which by its own estimate adds 19% to the
+  tree's latency: 620 buffers against 874, and 407.8 to 556.8 ps of
+  latency at the tree stage against 325.5 to 478.6 ps. In flat timing at
+  SS the east and south strips' registers now spread by 67 ps each,
+  against 35 and 50 ps with release 1.1's tree; the latest is an egress
+  register, behind ten buffers, the egress gate and two more (run 053).
+  Naming release 1.1's buffers for the builder took the skew to 110.9 ps,
+  against 87.4 ps on the same extraction, since the router then detoured a
+  branch of the tiles' H-tree.
 - Timing margins are thin in the tile: setup at SS +0.42 ps, on a credit
-  input, and hold at FF +2.28 ps (run 050). In flat timing the tiles' own
-  paths keep +10.0 ps of setup and +8.1 ps of hold (run 051).
+  input, and hold at FF +2.28 ps (run 052). In flat timing the tiles' own
+  paths keep +10.0 ps of setup and +8.1 ps of hold (run 052).
 - The sign-off counts every tile at the measured column-0 tile's power. A
   column-1 tile estimates 9.98 mW with its own activity (run 048), and no
   sign-off run measures it.
