@@ -133,15 +133,20 @@ SS, against 94.6 ps on the sign-off's extraction of the same layout.
      - -16.2 ps, +62.6 ps
      - not run
 
-Trial A builds a tree of 969 buffers with a latency of 342.8 to 481.9 ps
-and halves the ends under 0 ps of hold at the tree stage, but the router
-took the south-east branch of the tiles' H-tree
-(``tile_clock_east_south_out``) 457.6 um long, against 331.9 um in run
-051, and the tiles ``u_tile_r3_c2`` and ``u_tile_r3_c3`` got their clock
-about 37 ps after the others at FF. The H-tree's wires are not held by
-guides or a route of their own, so any change to the cells around the
-channels can move them. Trial B halves the ends at the tree stage, but
-global route still finds 636 (run 051: 648), and it ends with more cells.
+Trial A builds a tree of 969 buffers with a latency of 342.8 to 481.9 ps and
+cuts the ends under 0 ps of hold at the tree stage from 626 to 480, but the
+router took the south-east branch of the tiles' H-tree
+(``tile_clock_east_south_out``) 457.6 um long, against 331.9 um in run 051,
+and the tiles ``u_tile_r3_c2`` and ``u_tile_r3_c3`` got their clock about 37
+ps after the others at FF. In run 051 that branch runs from the H-tree's
+east crossing along the row channel at y = 108 to 112 um on M6 and down to
+the two drivers on M7; in trial A the router ran its east-west leg on M6 at
+y = 17.2 um instead, below the array, and came back up on M7.
+
+The H-tree's wires are not held by guides or a route of their own, so any
+change to the cells around the channels can move them. Trial B cuts the ends
+at the tree stage to 286, but global route still finds 636 (run 051: 648),
+and it ends with more cells.
 
 Not tried: a trunk for the strips from the array's middle, routing the
 H-tree before the rest, or giving the egress gate an early place in the
