@@ -417,13 +417,15 @@ Facing pins between neighbouring tiles:
      - ``scan_in[15:0]`` to column 0, column 3 to ``scan_out[15:0]``
      - 32
      - 32
-     - not measured
+     - 0.000 um (run 054)
 
 Run 052 measured the 4,464 pairs and found the worst of all of them at
 0.000 um. The split by interface is counted from the tile's ports.
 
-No check measures the offset between the top's chain ports and the tile
-pins they face; the pin script places each port level with its pin.
+Run 054 followed each of the top's chain ports through the repeaters on its
+wire to the tile pin it faces, and found all 32 level with their pins. The
+pin script places each port so; the strips' own four chains end on ports
+that face no tile.
 
 Channels, all between tiles of one orientation at a 95.04 um pitch:
 
@@ -528,7 +530,6 @@ What the sign-off of these views does not cover
   the pipeline's unit test catches; and, in the top's draw, the reset of one
   tile's slot register, whose value never travels with a valid bit
   (doc/design_review.rst).
-- The scan ports' offsets to the tile pins they face are not measured.
 - The top's 2,168 hold cells (run 052) are over the aim of 2,000. Most of
   them pad the paths from the tiles into the east strip's force FIFO
   entries and the south strip's capture registers, found at global route

@@ -41,7 +41,9 @@ def summary(check, figures):
                 "limit 100 ps")
     if check == "pin_offsets":
         return (f"{value(figures, 'facing_pairs')} facing pin pairs, worst offset "
-                f"{value(figures, 'worst_offset_um', ' um')}; channels {span(figures, 'channel_x_um', ' um')} "
+                f"{value(figures, 'worst_offset_um', ' um')}; {value(figures, 'scan_port_pairs')} chain ports "
+                f"facing tiles, worst offset {value(figures, 'scan_port_worst_offset_um', ' um')}; channels "
+                f"{span(figures, 'channel_x_um', ' um')} "
                 f"between columns, {span(figures, 'channel_y_um', ' um')} between rows, limit 10 um")
     if check == "vt_share":
         return (f"tile {value(figures, 'tile_slvt_pct', '%')}, top {value(figures, 'top_slvt_pct', '%')}, "

@@ -2,7 +2,9 @@
 """Measures, in the top's layout, how far every pair of facing tile pins lies apart across their channel, how wide
 every channel between neighbouring tiles is, and whether the tiles sit on the array's grid. Seen to fail once on
 build/checks/bad/pia_tile_moved_pin.lef, a tile abstract with rst_n_east raised by 0.144 um: "rst_n_east -> rst_n
-is off by 0.144 um on 12 links".
+is off by 0.144 um on 12 links". It also measures how far each of the top's chain ports stands from the tile pin it
+faces; seen to fail once on build/checks/bad/pia_top_scan_port_moved.def, the top of run 052 with the port
+scan_in[5] raised by 0.144 um: "scan_in[5] is off by 0.144 um from u_tile_r1_c0/scan_in[1]".
 """
 
 import argparse
@@ -10,7 +12,7 @@ import re
 import sys
 from collections import defaultdict
 
-from design_files import CheckError, Layout, Library, Result, need, run_check
+from design_files import CheckError, Layout, Library, Result, def_sections, need, run_check
 
 TILE = "pia_tile"
 ROWS = 4
@@ -19,6 +21,8 @@ GRID_UM = 8.64
 SIDE_GRID_UM = 2.16
 CHANNEL_MAX_UM = 10.0
 WEST_ONLY = re.compile(r"clk|scan_en|tile_row\[\d+\]|tile_col\[\d+\]")
+REPEATER = re.compile(r"(BUF|INV|HB)\w*_ASAP7_")   # cells that repair puts on a chain's wire
+REPEATER_DEPTH = 64
 
 
 def partner(name):
@@ -51,6 +55,101 @@ def centre(pin):
 
 def multiple(value, step):
     return abs(value / step - round(value / step)) < 1e-6
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def scan_ports(result, def_file, places, pins, dbu):
+    """Follows each top chain port to the tile pin it faces and measures their offset in y. Returns the count of
+    ports that face a tile, the worst offset in um and the count of ports that reach no tile."""
+    parts = def_sections(def_file)
+    for section in ("PINS", "NETS", "COMPONENTS"):
+        if section not in parts:
+            raise CheckError(f"{def_file}: no {section} section")
+    masters = {}
+    for words in parts["COMPONENTS"]:
+        masters[unescape(words[1])] = words[2]
+    ports = {}
+    for words in parts["PINS"]:
+        name = unescape(words[1])
+        if not re.fullmatch(r"scan_(in|out)\[\d+\]", name):
+            continue
+        shape = point = None
+        for index, word in enumerate(words):
+            if word == "LAYER" and words[index + 2] == "(":
+                shape = [int(words[index + 3]), int(words[index + 4]), int(words[index + 7]), int(words[index + 8])]
+            if word in ("FIXED", "PLACED") and words[index + 1] == "(":
+                point = (int(words[index + 2]), int(words[index + 3]))
+        if shape is None or point is None:
+            raise CheckError(f"{def_file}: the port {name} has no placed shape")
+        ports[name] = point[1] + (shape[1] + shape[3]) / 2
+    if not ports:
+        raise CheckError(f"{def_file}: no scan_in or scan_out port")
+    net_of = {}
+    terminals = {}
+    for words in parts["NETS"]:
+        if "+" in words:
+            words = words[:words.index("+")]
+        name = unescape(words[1])
+        found = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(words[2:]))]
+        terminals[name] = found
+        for terminal in found:
+            net_of[terminal] = name
+
+    def reach(port, forward):
+        """The tile pins at the far end of the port's chain wire, or None where it meets anything else first."""
+        net = net_of.get(("PIN", port))
+        arrived = ("PIN", port)
+        for _ in range(REPEATER_DEPTH + 1):
+            if net is None:
+                return None
+            ends = [terminal for terminal in terminals[net] if terminal != arrived and terminal[0] != "PIN"]
+            tiles = [(inst, pin) for inst, pin in ends if masters.get(inst) == TILE]
+            if tiles:
+                return tiles
+            if len(ends) != 1 or not REPEATER.match(masters.get(ends[0][0], "")) \
+                    or ends[0][1] != ("A" if forward else "Y"):
+                return None
+            inst = ends[0][0]
+            arrived = (inst, "Y" if forward else "A")
+            net = net_of.get(arrived)
+        raise CheckError(f"{port}: more than {REPEATER_DEPTH} repeaters before a tile pin")
+
+    count = 0
+    worst = 0.0
+    strips = 0
+    for port, port_y in sorted(ports.items()):
+        forward = port.startswith("scan_in")
+        tiles = reach(port, forward)
+        if tiles is None:
+            strips += 1
+            continue
+        if len(tiles) != 1:
+            result.fail(f"{port} reaches {len(tiles)} tile pins")
+            continue
+        inst, pin = tiles[0]
+        match = re.fullmatch(r"u_tile_r(\d+)_c(\d+)", inst)
+        column = 0 if forward else COLUMNS - 1
+        if not match or int(match.group(2)) != column or not pin.startswith("scan_in[" if forward else "scan_out["):
+            result.fail(f"{port} reaches {inst}/{pin}, not a {'scan_in' if forward else 'scan_out'} pin of column "
+                         f"{column}")
+            continue
+        if pin not in pins:
+            raise CheckError(f"{inst}/{pin} is no pin of the tile's abstract")
+        _, pin_y, _ = centre(pins[pin])
+        tile_y = places[(int(match.group(1)), int(match.group(2)))][1] + round(pin_y * dbu)
+        offset = abs(port_y - tile_y) / dbu
+        count += 1
+        worst = max(worst, offset)
+        if offset > 1e-6:
+            result.fail(f"{port} is off by {offset:.3f} um from {inst}/{pin}")
+    expected = ROWS * sum(1 for name in pins if name.startswith("scan_in["))
+    expected += ROWS * sum(1 for name in pins if name.startswith("scan_out["))
+    if count != expected:
+        result.fail(f"{count} chain ports face a tile pin, where the array's edges have {expected}")
+    return count, worst, strips
 
 
 def check(result, arguments):
@@ -180,16 +279,26 @@ def check(result, arguments):
             count = sum(1 for sender, receiver in links if receiver in places)
             result.fail(f"{name} -> {other} is off by {worst_here / dbu:.3f} um on {count} links")
 
+    # TOP SCAN PORTS
+    # The top's chain ports that face a tile: each scan_in port on the die's west edge reaches the scan_in pin of a
+    # column-0 tile, and each scan_out port on the east edge is reached from the scan_out pin of a column-3 tile,
+    # through the repeaters that repair put on the wire. Such a port must stand level with its tile pin. Ports of
+    # the strips' own chains reach no tile pin and are only counted.
+    port_pairs, port_worst, strip_ports = scan_ports(result, arguments.def_file, places, pins, dbu)
+
     print("facing pins                              pairs   worst offset um")
     for (sender_group, receiver_group), (count, worst, off) in sorted(mismatches.items()):
         print(f"  {sender_group + ' -> ' + receiver_group:<38}{count:>6}{worst:>15.3f}")
     all_pairs = sum(values[0] for values in mismatches.values())
     worst = max((values[1] for values in mismatches.values()), default=0.0)
+    print(f"\nscan ports facing tiles: {port_pairs}, worst offset {port_worst:.3f} um; ports of the strips' own "
+          f"chains: {strip_ports}")
     print(f"\npin_offsets: {all_pairs} facing pin pairs, worst offset {worst:.3f} um; channels "
           f"{min(gaps_x.values()):.3f} to {max(gaps_x.values()):.3f} um between columns and "
           f"{min(gaps_y.values()):.3f} to {max(gaps_y.values()):.3f} um between rows")
     result.figures.update({
         "facing_pairs": all_pairs, "worst_offset_um": round(worst, 4),
+        "scan_port_pairs": port_pairs, "scan_port_worst_offset_um": round(port_worst, 4),
         "channel_x_um": [round(min(gaps_x.values()), 3), round(max(gaps_x.values()), 3)],
         "channel_y_um": [round(min(gaps_y.values()), 3), round(max(gaps_y.values()), 3)],
         "tile_um": [width, height], "layout": arguments.def_file})

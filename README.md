@@ -74,7 +74,7 @@ leaves open is in doc/release.rst and in the open items below.
 | SLVT share | at most 35% | tile 4.3%, top 1.4% | 052, own `vt-share` | b54b766 |
 | tile utilization after scan swap | 58% | 57.1% | 052, own `utilization` | b54b766 |
 | tile side, pitch, channels | 2.16 um grid, 8.64 um grid, at most 10 um | 90.72 um, 95.04 um, 4.32 um | 052, own `pin-offsets` | b54b766 |
-| facing pin offset | 0 | 0.000 um on 4,464 pairs | 052, own `pin-offsets` | b54b766 |
+| facing pin offset | 0 | 0.000 um on 4,464 pairs, and on the 32 chain ports that face tiles | 052 and 054, own `pin-offsets` | b54b766 |
 | scan shift through every chain | all | 4 of 4 tile, 20 of 20 top | 052, own `scan-shift` | b54b766 |
 | DRC, LVS | clean | both levels clean (DRC sampled, LVS without devices) | 052 | b54b766 |
 
@@ -143,8 +143,6 @@ they run. `build/` is the work area.
   dies, LVS traces metal to pins and extracts no devices, since the kit has
   no LVS deck, and the kit has no antenna rules.
 - No bench runs the function after a scan shift without a reset.
-- No check measures the offset between the top's scan ports and the tile
-  pins they face.
 - CI synthesizes the top but does not place it, since its layout needs the
   routed tile's views; `make ci-top` runs the top's placement checks
   outside CI.
