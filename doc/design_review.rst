@@ -305,8 +305,13 @@ flavour swaps after routing. Each row is a finding that a case showed.
        the word that the shift left and drove it onto the column bus until
        the next read, while in release 1.1 it cleared at the next edge.
      - The register's clock also runs while it holds a nonzero word.
-     - Worked on paper only: no bench runs the function after a shift
-       without a reset. The four-state reset run passes.
+     - The unload port's unit test (tests/unit/unload_port, CI step
+       ``unit-unload``) forces a word into the register while ``scan_en``
+       is high and checks that the bus carries only the north word from
+       the second edge after ``scan_en`` falls, with ``rst_n`` high and no
+       read. It fails on a copy whose register clears only after a read
+       (run 055). No bench runs the whole array's function after a shift
+       without a reset.
    * - 20
      - shown, checked by runs
      - Flavour swaps judged against the slack before any swap could take a

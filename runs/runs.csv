@@ -53,3 +53,4 @@ run,last_stage,wns_ps,tns_ps,cells,cell_area_um2,utilization,slvt_share,change,h
 052,signoff,74.7,0.0,28297,5492.4,,0.014,"release 1.2: make signoff SIGNOFF_FLAGS=--release from a fresh clone of 93115d6 into an empty build folder, 118 minutes: pia_tile and pia_top SIGNOFF PASS under the release bars (28 and 30 checks, the lock and power goals included), record 16 of 16 each; both DEFs byte-identical to runs 050 and 051; own checks 5 of 5; make handoff in the clone; CI 12 of 12 on 93115d6",9.0,,0,2168
 053,detail_route,27.1,0.0,27796,5444.1,0.034,0.035,"top tree trials from run 051's placed top: the tree builder's own choice of one LVT family traced as the rise in latency and the strips' spread; trial A (release 1.1's buffer mix named) 1,364 hold cells but one H-tree branch detoured 126 um, flat skew 110.9 ps and hold -11.9 ps; trial B (south capture gate left in place) 2,284 hold cells; neither adopted",-25.8,,0,1364
 054,own_checks,,,,,,,"facing-pin check extended to the top's chain ports: on run 052's top, 32 ports that face tiles, worst offset 0.000 um, 8 ports of the strips' own chains; seen to fail on a DEF with scan_in[5] raised by 0.144 um",,,,
+055,unit_test,,,,,,,"unload port unit test (CI step unit-unload): a word forced into the unload register while scan_en is high is cleared by the second edge after scan_en falls without a reset; 180 of 180 in Verilator and four-state; fails on a copy that clears only after a read (28 failures) and on one without the held-word term (152)",,,,

@@ -36,6 +36,7 @@ step model python3 -m pytest -q -p no:cacheprovider tests/model
 step unit-pipeline make -C tests/unit/pair_pipe all
 step unit-tile make -C tests/unit/tile
 step unit-top bash tests/unit/top/run.sh
+step unit-unload make -C tests/unit/unload_port all
 step four-state-reset bash tests/xcheck/run.sh
 step lock signoff lock
 step top-function signoff_run ci_top_function signoff/pia_top.toml --only lock,design,bench,coverage,mutants

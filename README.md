@@ -142,7 +142,10 @@ they run. `build/` is the work area.
 - DRC reads a sample of windows, as the sign-off command does for large
   dies, LVS traces metal to pins and extracts no devices, since the kit has
   no LVS deck, and the kit has no antenna rules.
-- No bench runs the function after a scan shift without a reset.
+- No bench runs the array's function after a scan shift without a reset,
+  which the interface leaves undefined. The unload register, which the
+  column bus would carry, has a unit test of its clearing after a shift
+  (run 055).
 - CI synthesizes the top but does not place it, since its layout needs the
   routed tile's views; `make ci-top` runs the top's placement checks
   outside CI.
