@@ -46,3 +46,7 @@ The test accepts the word until the second edge after ``scan_en`` falls,
 so it does not hold the port to clearing in the first cycle. No bench runs
 the whole array's function after a shift without a reset, which the
 interface leaves undefined.
+
+CI (``.ci/run``) from a fresh clone of commit d3b3bff, with an empty HOME
+and only the system's directories on PATH, passed 13 of 13 steps in 18.7
+minutes, ``unit-unload`` among them (12 s).

@@ -38,6 +38,11 @@ manifest is runs/052-handoff-manifest.csv), CI passed 12 of 12 steps on
 93115d6 from a fresh clone with an empty HOME, and signoff/pending is
 empty.
 
+Since the release, the facing-pin check also measures the top's chain
+ports (run 054), and the unload port has a unit test in CI (run 055); CI
+passed 13 of 13 steps on commit d3b3bff from a fresh clone with an empty
+HOME. Neither changes the design or its layouts.
+
 The sign-off counts every tile at the power of the column-0 tile it
 measures, whose unclocked west force lane saves power that columns 1 to 3
 do not. Our estimate of a column-1 tile with its own activity falls from
