@@ -573,10 +573,7 @@ unchanged. At the clock tree stage, with the workload's activity, this
 saved about 0.35 mW, and the signed-off tree draws 1.40 mW against 1.96. Weaker LVT leaves of 32 to 48 pins needed 600 to 700
 cells, 40 ps more insertion and more power, so they were dropped (run 048).
 
-The top's tree is built again against the new tile views with the
-settings of release 1.1, so the strips come level with the tiles' new
-latest register. The strips' 17-level tree stays, without a trunk from the
-array's middle.
+The top's tree is designed in `Top clock tree`_.
 
 Registers
 ~~~~~~~~~
@@ -623,10 +620,15 @@ Placement and the repairs in the placement, clock tree and global route
 stages price the workload's power, played at the tile's ports, against
 area and time. At the clock tree stage this took 0.27 mW, most of it in
 the logic and in fewer SLVT cells (11% to 5%). After routing, a flop or a
-logic cell whose paths all keep 25 ps of setup at SS takes the next slower
-flavour of the same footprint (an RVT flop's clock pin draws about 7% less
-than an LVT one's), and cells on paths under 3 ps of setup take the next
-faster one where hold allows. Neither needs new wires.
+logic cell whose paths all keep at least 20 ps of setup at SS takes the next
+slower flavour of the same footprint (an RVT flop's clock pin draws about 7%
+less than an LVT one's), unless that leaves them under 10 ps, so a swap may
+cost a path up to 10 ps. Then, on every path under 12 ps of setup at SS,
+cells take the next faster flavour from the path's end back, as long as
+hold through each keeps its margin. None of these swaps needs new wires,
+and clock tree cells and clock gates keep their flavour
+(flow/tile/settings.tcl, ``eco_power_setup``, ``eco_power_setup_loss`` and
+``eco_setup_target``).
 
 
 Result
@@ -697,30 +699,13 @@ Clock, reset and test
 
 - One clock ``clk`` and one tree per level. The tile's tree is built with a
   bounded skew from strong buffers, each leaf driving up to 64 pins, which
-  keeps its insertion near 170 ps at SS. The top drives the tiles' ``clk`` pins through an H-tree of its own
-  along the channels, with a driver beside each tile's pin, and the tree
-  builder balances the strip registers against it, the tiles' insertion
-  included (run 024). The clock pins sit on the tiles' west edges, so the
-  tree's root and branch points lie halfway between the drivers of columns
-  0 and 3, 0 and 1, and 2 and 3, on the row channels, and every way from the
-  root to a pin has the same length. A first tree with its branch points at
-  the channel crossings left 66 ps at FF between the drivers of columns 1
-  and 2 and missed hold between those tiles by 11.5 ps (run 037). Skew across every register
-  of the array is held within 100 ps by our own flat-timing script.
-- The builder reaches a clock gate as it reaches a register and builds the
-  gate's branch below it, and balances the strips against the latest
-  register of the tiles' views. Registers written straight from pins are
-  clocked earlier (run 041): the gates of the ingress records take the clock
-  two levels further up the tree (these port registers must stay within
-  50 ps of the mean arrival), those of the force FIFO entries one level, and
-  the column capture registers' leaves one level. Each such step widens the
-  array's skew, which must stay within 100 ps, so the steps stop there; delay
-  cells ahead of the H-tree's root, which the flow can add, are left out for
-  the same reason. The clock nets keep to M4 to M7, whose resistance the
-  tree's estimates assume. Hold repair uses the kit's slowest delay cell,
-  HB4, and no other buffer, before setup repair and after it, so that one or
-  two cells serve a path where three or four small ones stood (runs 045 and
-  046).
+  keeps its insertion near 170 ps at SS. The top's tree is designed from the
+  data flow and placed by script down to the strips' local trees
+  (`Top clock tree`_). Skew across every register of the array is held by
+  our own flat-timing script.
+- Hold repair uses the kit's slowest delay cell, HB4, and no other buffer,
+  before setup repair and after it, so that one or two cells serve a path
+  where three or four small ones stood (runs 045 and 046).
 - ``rst_n`` is registered in the west strip, stretched to at least eight
   cycles and carried along each row through one register in every tile. The
   east and south strips take it through a chain of equal depth. The egress
@@ -757,3 +742,150 @@ Clock, reset and test
   clock-to-output and output path stand where the budget assumes 0 ps, and
   flat timing, which counts the skew between the two tiles' clocks, still
   leaves those 35.6 ps.
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+The top has one clock tree from one root. Every cell above the strips' own
+local trees is placed by the flow's script at a point derived from the
+floorplan, and the wires above those trees are routed in corridors that the
+flow lays down, so the tree does not move with the router's choices
+elsewhere.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 18 30
+
+   * - level
+     - where
+     - cell
+     - drives
+   * - root
+     - beside the clock port on the west edge
+     - BUFx12f (RVT)
+     - the feed, 78 um along the middle row channel
+   * - feed
+     - middle row channel, halfway to the H-tree's root
+     - BUFx12f (RVT)
+     - the tiles' delay cells and the three trunks' first cells
+   * - tile delay
+     - middle row channel, west of the H-tree's root
+     - 2 x BUFx12f (RVT)
+     - the H-tree's root
+   * - H-tree root
+     - middle row channel, halfway between the drivers of columns 0 and 3
+     - BUFx12f (RVT)
+     - two crossings, 95 um west and east
+   * - H-tree crossing
+     - middle row channel, halfway between the drivers of columns 0 and 1, 2 and 3
+     - BUFx12f (RVT)
+     - two quarters, 95 um north and south
+   * - H-tree quarter
+     - row channels under rows 0 and 2
+     - BUFx12f (RVT)
+     - four drivers, 47.5 um east or west and 47.5 um north or south
+   * - tile driver
+     - column channel beside each tile's clock pin
+     - BUFx4f (RVT)
+     - the tile's ``clk`` pin, 2 um away
+   * - trunk
+     - west: beside the west crossing; east: beside the H-tree root and at
+       x = 279 um; south: at the crossing of the middle row and column
+       channels and under row 2
+     - BUFx12f (RVT)
+     - the next trunk cell, 52 to 122 um away, or the strip's head
+   * - strip head
+     - the strip's middle
+     - BUFx12f (RVT)
+     - two branch cells, 95 um along the strip
+   * - strip branch
+     - level with the row channels under rows 0 and 2 (west, east), or the
+       column channels west of columns 1 and 3 (south)
+     - BUFx12f (RVT)
+     - two taps, 47.5 um along the strip
+   * - strip tap
+     - level with the middle of each row (west, east) or column (south)
+     - BUFx12f (RVT)
+     - a local tree to the tap's gates and to its free head
+   * - gate, free head
+     - beside its registers; the free head beside the tap
+     - ICG, BUFx12f (RVT)
+     - a local tree to the gate's registers, or to the registers that no
+       gate clocks
+   * - local trees
+     - built by the tree builder below each tap, gate and free head
+     - BUFx4f, BUFx6f, BUFx8, BUFx12f, BUFx16f (SLVT)
+     - leaves of up to 64 pins
+   * - delay cells
+     - ahead of a strip's head, or behind a gate or free head
+     - BUFx4f (SLVT)
+     - the next level
+
+Every way from the H-tree's root to a tile's clock pin runs 95 + 95 + 47.5
++ 47.5 um through four cells, and every way from a strip's head to a tap
+runs 95 + 47.5 um through three. The feed, the H-tree and the trunks run
+on M6 along the row channels and the strips and on M7 across them, with
+twice the width and twice the spacing of those layers (a non-default rule),
+in corridors 2 um wide that replace the global router's guides for these
+nets before detailed routing. The corridors keep clear of the M7 landing
+straps, which stand 8.64 um apart. The local trees keep to M4 to M7.
+
+Each gated group takes its clock at the same level: the ingress records,
+the row FIFO entries and launch registers, the force FIFO entries, the
+egress and skid registers, the column capture registers, the unload FIFO
+entries and its output registers each hang on the local tree of the tap
+nearest them, and the registers that no gate clocks, the top's lockup
+latches among them, on the tap's free head. No group is taken up the tree
+any more. After the local trees are built, the flow measures with the
+placement's wire estimates at SS the mean clock arrival at the tiles'
+registers, which is each tile pin's arrival plus the mean of the shortest
+and longest way inside the tile from its slow timing view. That is the
+aim. Each strip's registers are brought to 15 ps ahead of the aim, first
+by delay cells ahead of the strip's head, for what the earliest branch
+lacks, then by delay cells behind each gate or free head, counted by the
+delay that the cells of the round before gave. The 15 ps favour hold from
+the tiles into the strips, where the tiles' boundary registers sit early
+in the tile's own spread, over hold from the strips into the tiles, which
+has the strips' output paths to spare.
+
+The budget at SS and FF, from the root's input, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - part
+     - SS, ps
+     - FF, ps
+     - how it is held
+   * - root and feed
+     - 90
+     - 50
+     - common to every register
+   * - tile delay cells and H-tree to the tiles' pins
+     - 310
+     - 170
+     - equal lengths and cells: spread 3 and 2
+   * - inside a tile, shortest to longest way
+     - 140 to 165
+     - 95 to 115
+     - the tile's own tree: spread 25 and 20
+   * - trunks, heads, branches and taps
+     - 230 to 270
+     - 130 to 150
+     - equal lengths from each head
+   * - local trees, gates and delay cells
+     - 180 to 230
+     - 100 to 130
+     - delay cells to the aim less 15 ps, within 10 and 6 of it
+   * - spread of every register of the array
+     - at most 50 (limit 60)
+     - at most 35 (limit 45)
+     - the tiles' 25 and 20, the strips' offset of 15 and 9, and the
+       strips' own 10 and 6
+
+The latest register must stay no later than release 1.2's 575.6 ps at SS,
+and the ports' registers within 35 ps of the mean arrival. The ingress
+records are port registers at the aim less 15 ps, so they need hold cells
+on the ingress pins, which the release 1.2 tree spared by taking their
+gates up two levels at the cost of the array's skew.
