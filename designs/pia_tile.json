@@ -62,7 +62,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],
-    "instance": "dut.u_tile_r0_c0"
+    "instance": "dut.u_tile_r0_c2"
   },
   "spec": "doc/interface.rst",
   "model": "model/pia_model.py",

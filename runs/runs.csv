@@ -54,3 +54,4 @@ run,last_stage,wns_ps,tns_ps,cells,cell_area_um2,utilization,slvt_share,change,h
 053,detail_route,27.1,0.0,27796,5444.1,0.034,0.035,"top tree trials from run 051's placed top: the tree builder's own choice of one LVT family traced as the rise in latency and the strips' spread; trial A (release 1.1's buffer mix named) 1,364 hold cells but one H-tree branch detoured 126 um, flat skew 110.9 ps and hold -11.9 ps; trial B (south capture gate left in place) 2,284 hold cells; neither adopted",-25.8,,0,1364
 054,own_checks,,,,,,,"facing-pin check extended to the top's chain ports: on run 052's top, 32 ports that face tiles, worst offset 0.000 um, 8 ports of the strips' own chains; seen to fail on a DEF with scan_in[5] raised by 0.144 um",,,,
 055,unit_test,,,,,,,"unload port unit test (CI step unit-unload): a word forced into the unload register while scan_en is high is cleared by the second edge after scan_en falls without a reset; 180 of 180 in Verilator and four-state; fails on a copy that clears only after a read (28 failures) and on one without the held-word term (152)",,,,
+056,power,,,27164,,,,"power basis: the router estimates every tile of release 1.2 with its own ports' activity (9.28 to 10.02 mW); u_tile_r0_c2 is the heaviest and becomes the measured instance; release 1.2 signed off for power on it (--only power): tile 9.81 mW, top 164.66 mW, now the goals",,,,
