@@ -45,8 +45,7 @@ Column 0 draws 0.45 to 0.73 mW less than its row's heaviest tile, in the
 clock tree (1.45 to 1.47 mW against 1.54 to 1.57) and the flops (3.44 to
 3.57 mW against 3.64 to 3.75). ``u_tile_r0_c2`` is the heaviest, 10.02 mW,
 and ``designs/pia_tile.json`` now names ``dut.u_tile_r0_c2`` as the bench
-instance, so the sign-off measures it and the tile flow prices its
-activity from now on.
+instance, so the sign-off measures it.
 
 Baseline
 --------
@@ -73,6 +72,38 @@ and power.macro_mw state"), so the baseline's top configuration named the
 tile's 9.8116 mW as ``macro_mw.pia_tile`` for that run alone. The goals of
 both levels become these baseline figures: at most 9.8116 mW for the tile
 and 164.66 mW for the top with its tiles.
+
+Pricing the measured tile
+-------------------------
+
+The tile flow's placement, tree and repairs price the activity of the
+measured instance, so a first build of the tile priced ``u_tile_r0_c2``'s
+ports. Its layout then drew more power on that tile than release 1.2's,
+though its timing was better (sign-off checks ``slack``, ``clocks`` and
+``power`` alone, on the rebuilt tile):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile priced on
+     - ``u_tile_r0_c0`` (release 1.2)
+     - ``u_tile_r0_c2``
+   * - power on ``u_tile_r0_c2``
+     - 9.81 mW
+     - 10.34 mW
+   * - setup at SS, hold at FF
+     - +0.42 ps, +2.28 ps
+     - +2.35 ps, +3.13 ps
+   * - cells, cell area
+     - 27,164, 4,806.5 um2
+     - 27,410, 4,879.8 um2
+   * - clock latency (sign-off)
+     - 0.152 ns
+     - 0.165 ns
+
+So the flow keeps pricing the column-0 tile (``PRICE_INSTANCE`` in
+``flow/power.mk``), the sign-off measures ``u_tile_r0_c2``, and the tile's
+layout stays release 1.2's byte for byte.
 
 Not run here: a whole sign-off of release 1.2 on the new basis; only the
 power check was run at each level.
