@@ -56,9 +56,33 @@ proc keep_clock_nets_high {} {
   set_net_routing -layers $::clock_layers $nets
 }
 
+# The top's own clock structure, the feed, the H-tree and the trunks, keeps to the layers that the settings name.
+proc keep_clock_structure_high {} {
+  if {![info exists ::clock_structure_nets]} {
+    return
+  }
+  if {[info commands corridor_length] eq ""} {
+    source flow/top/clock_corridors.tcl
+  }
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    foreach pattern $::clock_structure_nets {
+      if {[string match $pattern [$net getName]] && ![string match clock_pad_* [$net getName]]} {
+        lappend nets [get_nets [$net getName]]
+        break
+      }
+    }
+  }
+  foreach net $nets {
+    set length [corridor_length [[ord::get_db_block] findNet [get_full_name $net]]]
+    set_net_routing -layers $::clock_structure_layers -max_length [expr {$::corridor_length_margin * $length + 2.0}] $net
+  }
+}
+
 proc before_top_global_route {} {
   keep_tile_branches_high
   keep_clock_nets_high
+  keep_clock_structure_high
   no_noise_cures
   set_effort high
 }
@@ -70,4 +94,5 @@ proc after_top_global_route {} {
 proc before_top_detail_route {} {
   keep_tile_branches_high
   keep_clock_nets_high
+  keep_clock_structure_high
 }
