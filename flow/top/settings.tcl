@@ -93,22 +93,50 @@ set north_driver_cell BUFx12f_ASAP7_75t_R
 set north_pins_per_driver {0 8 1 8 2 8 3 8}  ;# by column; 5.5 fF a pin on runs of up to 50 um
 
 # CLOCK TREE
+# The implementation plan, "Clock tree", gives the structure and the budget. Coordinates are in microns.
 set clock_wire_layer M5         ;# 19 ohm/um against the platform's 51 for clock estimates
 set clock_max_skew 30           ;# ps, the sign-off's bound between registers on port paths
+set clock_root_cell BUFx12f_ASAP7_75t_R
+set clock_root_offset 2.0       ;# east of the clock port
+set clock_feed_cells {BUFx12f_ASAP7_75t_R}  ;# evenly along the feed, from the root to the H-tree's root
 set tile_clock_cell BUFx12f_ASAP7_75t_R
 set tile_clock_leaf_cell BUFx4f_ASAP7_75t_R
-set tile_clock_delay_cells {}    ;# none: each cell moves the tiles 15 ps at SS, where the array's 100 ps of skew has no room
-# The ingress records are port registers, which the sign-off holds within 50 ps of the mean arrival: four levels put
-# them 90 ps early at SS, two about 20 ps. Four levels for the force FIFO entries took the array's skew to 174 ps at
-# SS, against 100 ps.
-# The column capture registers sit behind a gate of their own since release 1.2, which takes their clock one level
-# up, as their leaves were before.
-set early_gates {
-  u_west.g_ingress*.u_gate.u_icg 2
-  u_east.g_row*.u_force_fifo.g_entry*.u_gate.u_icg 1
-  u_south.g_column*.u_capture_gate.u_icg 1
-}                               ;# gates taken further up the tree, and how many levels
-set early_leaves {}             ;# leaves of ungated registers taken further up, and how many levels
+set tile_clock_delay_cells {HB2xp67_ASAP7_75t_SL} ;# ahead of the H-tree's root, after the trunks leave the feed: it delays the tiles alone, as two BUFx12f did, at a tenth of their power
+# Each strip's trunk: where its first cell stands, beside an H-tree cell or at a point, and the points of the cells
+# between that and the strip's middle, where its last cell stands.
+set strip_trunk_cell BUFx12f_ASAP7_75t_R
+set strip_tap_cell BUFx6f_ASAP7_75t_R    ;# drives its tap's local tree
+set strip_free_cell BUFx4f_ASAP7_75t_SL  ;# drives the local tree of the registers that no gate clocks
+# Each strip's clock runs along it halfway between two pairs of supply straps: the M7 landing straps on the west and
+# east strips, the M6 strip straps on the south strip (x for west and east, y for south).
+set strip_axes {west 9.07 east 397.87 south 10.97}
+set strip_trunks {
+  west  tile_clock_west {}
+  east  tile_clock_root {{279.0 205.2}}
+  south {205.2 205.2}   {{205.2 110.16}}
+}
+# The feed, the H-tree and the trunks keep to the upper layers, with wide wires and wide spacing.
+set clock_structure_nets {clock_root_out clock_feed_*_out tile_clock_*_out strip_clock_*_out}
+set clock_structure_layers M6-M7
+set clock_structure_rule {width {M6:M7 *2} spacing {M6:M7 *2}}
+set corridor_width 1.2          ;# um, about nine tracks of M6 or M7
+set corridor_clearance 0.13     ;# um from a corridor to a strap: twice the layers' spacing and a track
+set corridor_reach 3.0          ;# um that a corridor may move from its cells' line to clear the straps
+set corridor_length_margin 1.01 ;# the routers route each structure net first, within this share of its corridors' length and 2 um
+set strip_aim_offset -15.0      ;# ps at SS: the strips' registers stand this far ahead of the tiles' mean arrival
+# Cells for the strips' own trees, below the trunks
+set strip_clock_cells {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_pad_cell BUFx4f_ASAP7_75t_SL ;# added behind a gate, or ahead of a head, to bring registers to their aim
+set clock_pad_step 12.0         ;# ps, about one such cell's delay at SS
+# Delay cells ahead of a head or a free head, whose registers take their clock at its full rate, each with about its
+# delay at SS on one cell's input: each is taken while a whole one is lacking, the slowest first. These SLVT delay cells
+# give two to five times a pad's delay for a fifth of its power, and scale from SS to FF as the pads do.
+set clock_lift_cells {HB4xp67_ASAP7_75t_SL 57.0 HB2xp67_ASAP7_75t_SL 35.0 HB1xp67_ASAP7_75t_SL 23.0}
+set clock_lift_last {BUFx2_ASAP7_75t_SL 15.0} ;# then this one while it brings the registers nearer their aim
+set clock_pad_tolerance 3.0     ;# ps at SS from its aim that a branch may stand without cells
+set clock_move_rounds 0         ;# rounds in which the latest branches take their clock a level further up
+# Branches whose registers stand further ahead of the aim, by ps at SS (first match of the name)
+set clock_offsets {}
 set hold_margin 5               ;# ps at FF
 # Hold repair takes the smallest cell that serves and strung three or four of HB1 to HB3 on most ends (4,695 cells).
 # HB4 gives about three times HB1's delay at FF for 1.75 times its area, so one or two serve each end.
@@ -117,6 +145,8 @@ set hold_cells HB4xp67_ASAP7_75t_R ;# the kit's slowest delay cell, for hold rep
 # ROUTING
 set route_layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# each flavour fills rows of its own implant
+set power_swap_setup 20         ;# ps at SS through a cell before it takes a slower flavour after routing
+set power_swap_loss 10          ;# ps that the swap may cost it
 
 # SCAN
 set scan_enable scan_en

@@ -48,9 +48,10 @@ top_script_7_detail_place := flow/top/detail_place.tcl
 top_script_8_cts := flow/top/cts.tcl
 top_script_9_global_route := flow/top/global_route.tcl
 # Scripts that a stage's script sources, which count to its inputs as well
-top_sources_8_cts := flow/hold_classes.tcl flow/hold_repair.tcl
-top_sources_9_global_route := flow/hold_classes.tcl flow/hold_repair.tcl
+top_sources_8_cts := flow/hold_classes.tcl flow/hold_repair.tcl flow/top/clock_corridors.tcl
+top_sources_9_global_route := flow/hold_classes.tcl flow/hold_repair.tcl flow/top/clock_corridors.tcl
 top_script_10_detail_route := flow/top/detail_route.tcl
+top_sources_10_detail_route := flow/top/clock_corridors.tcl
 
 top_input_1_floorplan := $(TOP_DIR)/synth/pia_top.v
 top_input_2_pins := $(TOP_DIR)/1_floorplan.odb
@@ -68,7 +69,7 @@ top_input_10_detail_route := $(TOP_DIR)/9_global_route.odb
 TILE_FAST_LIB ?= $(TILE_DIR)/$(TILE)_FF.lib
 top_corners_8_cts := PNR_FAST_LIBS="$(PNR_FAST_LIBS) $(TILE_FAST_LIB)"
 top_corners_9_global_route := PNR_FAST_LIBS="$(PNR_FAST_LIBS) $(TILE_FAST_LIB)" CLOCK_TREE_BUILT=1
-top_corners_10_detail_route := PNR_FAST_LIBS="$(PNR_FAST_LIBS) $(TILE_FAST_LIB)" CLOCK_TREE_BUILT=1
+top_corners_10_detail_route := PNR_FAST_LIBS="$(PNR_FAST_LIBS) $(TILE_FAST_LIB)" CLOCK_TREE_BUILT=1 PLATFORM_RCX=$(PLATFORM_RCX)
 
 TOP_PNR_ENV = TOP=pia_top TOP_THREADS=$(TOP_THREADS) SETTINGS=$(TOP_SETTINGS) SDC_FILE=$(TOP_SDC) REPORTS=$(TOP_DIR)/reports \
   PNR_HOOKS=$(TOP_PNR_HOOKS) PNR_LIBS="$(PNR_LIBS) $(TILE_LIB)" PNR_DONT_USE="$(PNR_DONT_USE)" \
@@ -144,6 +145,20 @@ top-routed-picture: $(TOP_DIR)/10_detail_route.odb
 	@PICTURE_DEF=$(TOP_DIR)/10_detail_route.def PICTURE_PNG=doc/pictures/pia_top_routed.png PICTURE_RESOLUTION=0.25 \
 	EXTRA_LEFS=$(TILE_LEF) $(call PICTURE,$(TOP_DIR)/)
 	@echo "doc/pictures/pia_top_routed.png"
+
+# The routed lengths of the feed, the H-tree and the trunks, and a picture of them over the floorplan
+TOP_CLOCK_LEFS := $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(TILE_LEF),--lef $(lef))
+
+.PHONY: top-clock-lengths top-clock-picture
+top-clock-lengths: $(TOP_DIR)/10_detail_route.odb
+	@python3 scripts/clock_tree_report.py lengths --def $(TOP_DIR)/10_detail_route.def $(TOP_CLOCK_LEFS) \
+	  --out $(TOP_DIR)/reports/clock_lengths.csv
+
+top-clock-picture: $(TOP_DIR)/10_detail_route.odb
+	@mkdir -p doc/pictures
+	@python3 scripts/clock_tree_report.py picture --def $(TOP_DIR)/10_detail_route.def $(TOP_CLOCK_LEFS) \
+	  --out doc/pictures/pia_top_clock.png
+	@echo "doc/pictures/pia_top_clock.png"
 
 top-picture: $(TOP_DIR)/7_detail_place.odb
 	@mkdir -p doc/pictures
