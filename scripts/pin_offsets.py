@@ -21,7 +21,7 @@ GRID_UM = 8.64
 SIDE_GRID_UM = 2.16
 CHANNEL_MAX_UM = 10.0
 WEST_ONLY = re.compile(r"clk|scan_en|tile_row\[\d+\]|tile_col\[\d+\]")
-REPEATER = re.compile(r"(BUF|INV|HB)\w*_ASAP7_")   # cells that repair puts on a chain's wire
+REPEATER = re.compile(r"(BUF|INV|CKINV|HB)\w*_ASAP7_")   # cells that repair puts on a chain's wire, clock inverters among them
 REPEATER_DEPTH = 64
 
 
