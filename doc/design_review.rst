@@ -358,6 +358,136 @@ flavour swaps after routing. Each row is a finding that a case showed.
        times the shift mode at every corner.
      - Run 049: hold in the shift mode; the own scan-shift check.
 
+Clock review
+------------
+
+The top's clock tree of release 1.3 was stated in the plan before its
+scripts changed, and a reviewer who had not written it worked cases through
+it against the requirements: skew at SS and FF, hold from the tiles into the
+strips and back, the scan shift across the top's lockup latches, a tile's
+own insertion at each corner, and the ports. The runs that cover each
+finding are those of the top's clock (runs 057 and 058) and the release's
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 30 24
+
+   * - #
+     - outcome
+     - case
+     - fix
+     - covered by
+   * - 26
+     - held
+     - The strips' own spread of 10 ps at SS rests on whole delay cells of
+       21 to 38 ps and on a builder bound of 30 ps.
+     - The pad is BUFx4f SLVT, about 12 ps at SS, counted each round from
+       the delay that the round before gave; ahead of the heads and free
+       heads SLVT delay cells of 23 to 57 ps go first, then BUFx2. Branches
+       may stand 3 ps from their aim without cells.
+     - The tree stage's report of every branch against its aim
+       (``reports/top_cts.balance.txt``); flat timing's skew.
+   * - 27
+     - serious, held
+     - The top's parts scale from SS to FF by about 0.56 and the tile's tree
+       by 0.685, so the strips, aimed 15 ps early at SS, stand about 24 ps
+       early at FF, and the FF skew reaches 40 to 48 ps against 45.
+     - Measured, not changed: the aim stays at SS.
+     - Flat timing at FF: 29.4 to 33.9 ps in run 057's attempts D and E,
+       32.2 ps in release 1.3's tree (attempt V).
+   * - 28
+     - minor, fixed
+     - The plan's tile insertion ranges were 4 to 6 ps high.
+     - The plan takes them from the tile's views at the pin's slew.
+     - Read in the plan.
+   * - 29
+     - serious, fixed
+     - The placement's estimates price the feed, H-tree and trunks with M5
+       wires and the strips' runs as straight, so balance set at the tree
+       stage moves after routing; release 1.2's 445 east strip ends came
+       from such a shift.
+     - The structure nets keep to M6 and M7 at twice the width and twice
+       the spacing, in corridors clear of the straps, routed first within 1%
+       of the corridors' length; the strips' axes stand between the straps.
+     - Run 057: the shift of each branch between estimate and extraction,
+       and the attempts it led to.
+   * - 30
+     - minor, held
+     - Which way hold is worse between the tiles and the strips depends on
+       the offset at FF.
+     - Hold repair at both stages; the hold classes are reported by
+       direction.
+     - ``reports/top_*.hold_classes.txt``; flat timing's neighbour and
+       all-path hold at FF.
+   * - 31
+     - note
+     - The trunks leave at the feed, so tiles and strips share only the
+       root and the feed, and the derate on the rest costs hold.
+     - None: a later branch point would make the strips follow the H-tree's
+       load.
+     - Flat timing's hold at FF.
+   * - 32
+     - minor, held
+     - The plan placed the top's lockup latches on the free heads, while
+       the chains put each latch on its launching flop's clock; on a free
+       head the link into a latch needs padding.
+     - The latches follow their launching flops' branches, as stitched
+       (64 of 68 in release 1.3; four, behind east force FIFO entries of
+       row 0, hang on the tap's free head); the plan says so.
+     - Hold in the shift mode at every corner (sign-off); the own
+       scan-shift check.
+   * - 33
+     - minor, held
+     - The ingress records sit at the port reference, not ahead of it, so
+       their 258 pins need hold cells.
+     - Hold repair pads them (260 ends at the tree stage).
+     - Sign-off's port skew and hold; the hold classes.
+   * - 34
+     - minor, held
+     - The plan gave no count of hold cells against 1,637.
+     - Counted in each attempt.
+     - Run 057's table; the sign-off's record of cells.
+   * - 35
+     - serious, fixed
+     - By the plan's own table the latest register came to 590 to 621 ps
+       with the port's driver and the late derate, over 575.6 ps.
+     - The plan's budget is the measured one.
+     - Flat timing's latest arrival at SS: 557.9 ps in attempt E, 553.1 ps
+       in release 1.3's tree.
+   * - 36
+     - minor, fixed
+     - The 2 um corridors sat on the M6 straps that run along every row
+       channel, and beside the M7 landing straps.
+     - Corridors are 1.2 um wide and move up to 3 um to clear every strap;
+       the H-tree's levels stand at the lines so found.
+     - The corridors' report of the detailed route stage; the router's DRC.
+   * - 37
+     - minor, fixed
+     - The plan had M6 along the strips and M7 across them, which is
+       reversed for the west and east strips.
+     - The plan names the layers by direction.
+     - Read in the plan.
+   * - 38
+     - minor, held
+     - The clock gate and the H-tree's quarters come near the 60 ps slew
+       limit at TT.
+     - The gates drive one cell each; the quarters are BUFx12f.
+     - Sign-off's clock slew at TT.
+   * - 39
+     - note, fixed
+     - The power of the delay cells and of the wide wires was unstated.
+     - Measured: the structure's 75 cells and the 125 delay cells drew
+       1.0 mW in attempt E, over the power goal. Release 1.3's tree moves the
+       delay to SLVT delay cells ahead of the heads and free heads and meets
+       the goal by 0.035 mW (run 057).
+     - The sign-off's power by instance.
+   * - 40
+     - note, fixed
+     - The integration notes and the flow settings described the old tree.
+     - Both follow the new one.
+     - Read.
+
 In the power review's sign-off runs (run 049) the tile's draw left two
 mutants alive. Survivor 107 is release 1.1's survivor 104, the stuck
 column-0 term of ``west_force_valid``, under a new number. Survivor 26

@@ -172,11 +172,13 @@ The budgets assume these loads and drivers:
 Clock
 -----
 
-The top drives the tiles' ``clk`` pins through an H-tree of its own along the
-channels, with a driver beside each tile's pin, and the tree builder balances
-the strips' registers against it with the tiles' insertion included. Because
-the port budgets count from the registers' mean arrival, the insertion delay
-below is what the node chip's tree must lead the ``clk`` pin by.
+The top's clock tree is its own (doc/plan.rst, "Top clock tree"): a root
+beside the ``clk`` pin, a feed to the middle of the array, an H-tree along
+the channels to a driver beside each tile's pin, and trunks from the feed
+to the middles of the three strips, whose registers are balanced against
+the tiles' registers with the tiles' insertion included. Because the port
+budgets count from the registers' mean arrival, the insertion delay below
+is what the node chip's tree must lead the ``clk`` pin by.
 
 .. list-table::
    :header-rows: 1
@@ -187,23 +189,24 @@ below is what the node chip's tree must lead the ``clk`` pin by.
      - TT
      - FF
    * - insertion delay, ``clk`` pin to the registers (mean)
-     - 497 ps
-     - 366 ps
-     - 292 ps
-   * - ``clk`` pin load (timing views)
-     - 2.72 fF
-     - 2.92 fF
-     - 3.22 fF
-   * - skew over every register of the array (limit 100 ps)
-     - 94.6 ps
+     - 497.7 ps
+     - 365.7 ps
+     - 291.9 ps
+   * - spread over every register of the array, earliest to latest
+     - 499.1 to 554.3 ps (55.2 ps)
      -
-     - 68.4 ps
+     - 296.9 to 331.3 ps (34.4 ps)
+   * - ``clk`` pin load (timing views)
+     - 2.40 fF
+     - 2.56 fF
+     - 2.82 fF
 
 The insertion delay is the sign-off's mean clock arrival at the registers
-(run 052), the reference from which every port budget counts, and the skew
-that over all registers of the array in flat timing (run 052). The port
-registers keep within 42.9 ps of the mean at SS (the sign-off allows
-50 ps).
+(059), the reference from which every port budget counts, and the spread
+that over all registers of the array in flat timing (059; the flat check
+runs SS and FF only). The port registers keep within 14.3 ps of the
+mean at SS (the sign-off allows 50 ps). Release 1.2 gave 497, 366 and
+292 ps of insertion and 94.6 and 68.4 ps of spread.
 
 Reset
 -----

@@ -770,7 +770,7 @@ elsewhere.
      - the tiles' delay cells and the three trunks' first cells
    * - tile delay
      - middle row channel, west of the H-tree's root
-     - 2 x BUFx12f (RVT)
+     - HB2xp67 (SLVT)
      - the H-tree's root
    * - H-tree root
      - middle row channel, halfway between the drivers of columns 0 and 3
@@ -805,84 +805,125 @@ elsewhere.
      - two taps, 47.5 um along the strip
    * - strip tap
      - level with the middle of each row (west, east) or column (south)
-     - BUFx12f (RVT)
+     - BUFx6f (RVT)
      - a local tree to the tap's gates and to its free head
    * - gate, free head
      - beside its registers; the free head beside the tap
-     - ICG, BUFx12f (RVT)
+     - ICG, BUFx4f (SLVT)
      - a local tree to the gate's registers, or to the registers that no
        gate clocks
    * - local trees
      - built by the tree builder below each tap, gate and free head
      - BUFx4f, BUFx6f, BUFx8, BUFx12f, BUFx16f (SLVT)
      - leaves of up to 64 pins
-   * - delay cells
-     - ahead of a strip's head, or behind a gate or free head
+   * - lift cells
+     - ahead of a strip's head or a free head
+     - HB4xp67, HB2xp67, HB1xp67, then BUFx2 (SLVT)
+     - the next lift cell, or the head or free head
+   * - pads
+     - behind a gate or free head
      - BUFx4f (SLVT)
-     - the next level
+     - the next pad, or the local tree
 
 Every way from the H-tree's root to a tile's clock pin runs 95 + 95 + 47.5
 + 47.5 um through four cells, and every way from a strip's head to a tap
-runs 95 + 47.5 um through three. The feed, the H-tree and the trunks run
-on M6 along the row channels and the strips and on M7 across them, with
-twice the width and twice the spacing of those layers (a non-default rule),
-in corridors 2 um wide that replace the global router's guides for these
-nets before detailed routing. The corridors keep clear of the M7 landing
-straps, which stand 8.64 um apart. The local trees keep to M4 to M7.
+runs 95 + 47.5 um through three. The runs along the row channels and the
+south strip are on M6, which is horizontal, and the runs across them and
+along the west and east strips on M7, which is vertical. These nets have
+twice the spacing of those layers (and twice the width on the H-tree and
+trunks), and the routers route them first, within 5% of their length. Before
+detailed routing the flow replaces the global router's guides for them by
+corridors 1.2 um wide, each moved up to 3 um off its cells' line to clear
+the supply straps: the M6 pair along every row channel, the M7 landing
+pairs every 8.64 um and the strips' own straps. The H-tree's levels stand at
+the lines so found, plus or minus the pitch, and each cell puts the pin
+where its run starts or ends on its point, so the runs up and down from a
+level are as long as each other. The strips' axes stand halfway between two
+pairs of straps (x = 9.07 and 397.87 um, y = 10.97 um). Every clock cell
+stands where the plan puts it, and the legalizer moves logic cells aside.
+The local trees keep to M4 to M7.
 
 Each gated group takes its clock at the same level: the ingress records,
 the row FIFO entries and launch registers, the force FIFO entries, the
 egress and skid registers, the column capture registers, the unload FIFO
 entries and its output registers each hang on the local tree of the tap
-nearest them, and the registers that no gate clocks, the top's lockup
-latches among them, on the tap's free head. No group is taken up the tree
-any more. After the local trees are built, the flow measures with the
-placement's wire estimates at SS the mean clock arrival at the tiles'
-registers, which is each tile pin's arrival plus the mean of the shortest
-and longest way inside the tile from its slow timing view. That is the
-aim. Each strip's registers are brought to 15 ps ahead of the aim, first
-by delay cells ahead of the strip's head, for what the earliest branch
-lacks, then by delay cells behind each gate or free head, counted by the
-delay that the cells of the round before gave. The 15 ps favour hold from
-the tiles into the strips, where the tiles' boundary registers sit early
-in the tile's own spread, over hold from the strips into the tiles, which
-has the strips' output paths to spare.
+nearest them, and the registers that no gate clocks on the tap's free head.
+The top's lockup latches follow the branch of the flop that launches into
+them, as the chains are stitched. No group is taken up the tree any more.
+After the local trees are built, the flow measures with the placement's
+wire estimates at SS the mean clock arrival at the tiles' registers, which
+is each tile pin's arrival plus the mean of the shortest and longest way
+inside the tile from its slow timing view at the pin's slew. That is the
+aim. Each strip's registers are brought to 15 ps ahead of it in three
+steps. Lift cells ahead of the strip's head lift every branch until the
+latest stands 3 ps past its aim: delay cells of 57, 35 and 23 ps at SS,
+each taken while a whole one is lacking, the slowest first, and then BUFx2
+while it brings the branch nearer. The registers that no gate clocks take
+their clock at its full rate, and stand some 35 to 115 ps ahead of the
+gated ones, whose gate is slower than a buffer; what they lack is made up
+the same way ahead of each free head. Last, pads behind each gate or free
+head bring the branches that still stand more than 3 ps early to within
+3 ps of the aim, counted in four rounds by the delay that the pads of the
+round before gave. The delay cells give two to five times a pad's delay
+for a fifth of its power, and scale from SS to FF as the pads do, which the
+RVT buffers tried first did not: they left about 300 more hold cells on the paths
+from the strips into the tiles. The 15 ps
+favour hold from the tiles into the strips, where the tiles' boundary
+registers sit early in the tile's own spread, over hold from the strips
+into the tiles, which has the strips' output paths to spare.
 
-The budget at SS and FF, from the root's input, is:
+The budget at SS and FF, from the root's input, was planned at the left and
+is measured at the right, on release 1.3's routed top in flat timing with
+the flow's own extraction (run 057, attempt V: arrival at each point, the
+earliest to the latest):
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - part
-     - SS, ps
-     - FF, ps
-     - how it is held
-   * - root and feed
+     - planned SS, ps
+     - planned FF, ps
+     - measured SS, ps
+     - measured FF, ps
+   * - root and feed, to the feed cell's output
      - 90
      - 50
-     - common to every register
-   * - tile delay cells and H-tree to the tiles' pins
-     - 310
-     - 170
-     - equal lengths and cells: spread 3 and 2
-   * - inside a tile, shortest to longest way
-     - 140 to 165
-     - 95 to 115
-     - the tile's own tree: spread 25 and 20
-   * - trunks, heads, branches and taps
-     - 230 to 270
-     - 130 to 150
-     - equal lengths from each head
-   * - local trees, gates and delay cells
-     - 180 to 230
-     - 100 to 130
-     - delay cells to the aim less 15 ps, within 10 and 6 of it
+     - 80.7
+     - 43.9
+   * - tile delay and H-tree, to the tiles' pins
+     - 310 more, spread 3
+     - 170 more, spread 2
+     - 377.4 to 384.1 (spread 6.7)
+     - 212.4 to 216.8 (spread 4.4)
+   * - inside a tile, to its registers
+     - 140 to 165 more
+     - 95 to 115 more
+     - 516.6 to 542.8, mean 531.5
+     - 306.7 to 323.7, mean 315.7
+   * - trunks, heads, branches and taps, to the taps' outputs
+     - 230 to 270 more
+     - 130 to 150 more
+     - west 384.0 to 391.5, east 399.7 to 412.0, south 347.3 to 362.8
+     - west 213.9 to 217.7, east 232.8 to 240.2, south 203.0 to 212.1
+   * - local trees, gates and delay cells, to the strips' registers
+     - 180 to 230 more, the aim less 15 within 10 and 6
+     - 100 to 130 more
+     - west 528.2 to 550.4, east 524.3 to 553.1, south 499.0 to 541.5
+     - west 300.3 to 316.9, east 307.5 to 327.8, south 295.6 to 326.1
    * - spread of every register of the array
      - at most 50 (limit 60)
      - at most 35 (limit 45)
-     - the tiles' 25 and 20, the strips' offset of 15 and 9, and the
-       strips' own 10 and 6
+     - 54.1 (499.0 to 553.1)
+     - 32.2 (295.6 to 327.8)
+
+The tree stage balances on the placement's estimates, which put the strips'
+registers 15 ps ahead of the tiles' mean of 532.5 ps; extracted, the west,
+east and south strips' means stand at 541.4, 537.5 and 529.3 ps against the
+tiles' 531.5 ps, so the routed strips come 12 to 24 ps later than the
+estimates had them, and the array's spread is the strips' own (22 to 43 ps
+each) and the south strip's earliest registers. The top's lockup latches
+and other own cells stand at 513.4 to 551.8 ps.
 
 The latest register must stay no later than release 1.2's 575.6 ps at SS,
 and the ports' registers within 35 ps of the mean arrival. The ingress

@@ -1,6 +1,59 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of Nakusp-PIA is commit 007e247. It gives the top one designed
+clock tree, at the same function, outlines, pins, clock and tile layout as
+release 1.2:
+
+- A root beside the ``clk`` pin, a feed to the array's middle, an H-tree
+  to the sixteen tiles' pins, and three trunks from the feed to heads in
+  the strips' middles, each with two branches and four taps: every cell
+  placed by the flow's script at points from the floorplan, every wire in
+  corridors on M6 and M7 at twice the width and spacing, routed first
+  within 1% of the corridors' length (doc/plan.rst, "Top clock tree").
+- Each gated group takes its clock at one level, below the tap nearest it;
+  the registers that no gate clocks hang on a free head beside the tap. The
+  tree builder builds only the local trees, from named SLVT buffers.
+- Each strip is brought 15 ps ahead of the tiles' mean register arrival,
+  the tiles' own insertion included, by SLVT delay cells ahead of its head
+  and its free heads and by pads behind its gates, every branch within
+  3 ps at the tree stage.
+- After routing, cells off the clock with 20 ps of setup to spare take a
+  slower flavour, judged on extracted wires.
+- The power goals rest on the heaviest tile, ``u_tile_r0_c2``: 9.8116 mW
+  for the tile and 164.66 mW for the top with its tiles, release 1.2's
+  figures on that basis (run 056).
+- ``make top-clock-lengths`` and ``make top-clock-picture`` measure the
+  routed structure and draw it (doc/pictures/pia_top_clock.png).
+
+Against release 1.2 the array's skew fell from 94.6 to 55.2 ps at SS and
+from 68.4 to 34.4 ps at FF, the latest clock arrival from 575.6 to 554.3
+ps, the top's port skew from 42.9 to 14.3 ps, and the top's hold cells
+from 2,168 to 1,422; the top's clock draws 1.905 mW against 1.65 mW, and
+the top with its tiles 164.62 mW against the goal of 164.66 mW (runs 057
+and 059). The east strip's 445 hold ends at global route came from the
+strips' tree being estimated fast and routed slow while the H-tree was
+estimated slow and routed fast (run 057); release 1.3 leaves 2 ends under
+0 ps of hold at its global route.
+
+Both levels passed the sign-off whole with ``--record`` in the working
+checkout, on the tile rebuilt from the committed files and the top of
+commit 007e247 (run 059), and all five own checks pass. The release run
+from a fresh clone follows.
+
+Known limits of release 1.3: those of release 1.2 but the skew and hold
+cells, and these:
+
+- A change in the strips' tree moves the H-tree's runs into the column-0
+  drivers by up to 3 um (run 058).
+- The routed strips stand 12 to 24 ps later than the tree stage's
+  estimates put them, so the array's skew at SS, 55.2 ps, rests on the
+  strips' own spread.
+- The power goal is met by 0.035 mW.
+
 Release 1.2
 -----------
 

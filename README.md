@@ -11,10 +11,67 @@ its west, east and south strips.
 
 ![Routed top](doc/pictures/pia_top_routed.png)
 
-*The routed top, 410.40 x 397.44 um (run 051, commit b54b766): sixteen tiles with the west
+*The routed top, 410.40 x 397.44 um (run 059, commit 007e247): sixteen tiles with the west
 strip (ingress and row FIFOs), the east strip (force FIFOs and egress) and
 the south strip (unload). The routed tile is in
 doc/pictures/pia_tile_routed.png.*
+
+![Top clock tree](doc/pictures/pia_top_clock.png)
+
+*The top's clock structure over the floorplan (run 059, commit 007e247,
+`make top-clock-picture`): the root at the clock port, the feed, the
+H-tree to each tile's pin, the three trunks, and each strip's head,
+branches and taps, as routed.*
+
+## Release 1.3
+
+Release 1.3 gives the top one designed clock tree (doc/plan.rst, "Top
+clock tree"; runs 057 and 058). A root at the clock port drives a feed, the
+feed an H-tree to the sixteen tiles' clock pins and three trunks to heads
+in the middles of the west, east and south strips; each head drives two
+branches and four taps along its strip, and the tree builder builds only
+the local trees below the taps, from a named list of SLVT buffers. The
+script places every cell above the local trees at points from the
+floorplan and lays corridors for their wires, on M6 and M7 at twice the
+width and spacing, which the routers route first within 1% of their
+length. Each strip is brought 15 ps ahead of the tiles' mean register
+arrival, the tiles' own insertion included, by SLVT delay cells ahead of
+its head and of the free heads of its ungated registers, and by pads
+behind its gates. The tile's layout is release 1.2's, byte for byte.
+
+The power goals now rest on the heaviest tile: the sign-off measures
+`u_tile_r0_c2` (10.02 mW by our estimate, against 9.28 to 9.56 mW for
+column 0), whose own activity gives the tile 9.81 mW on the release 1.2
+layout, and the top with its tiles 164.66 mW; those are the goals (run
+056). On the old basis, the column-0 tile `u_tile_r0_c0`, release 1.2 was
+signed off at 9.10 and 153.3 mW (run 052).
+
+Both levels pass the sign-off whole in the working checkout with
+`--record` (run 059: the tile with 27 checks, the top with 29, the lock and
+the power goals included), on the tile rebuilt from the committed files,
+byte for byte release 1.2's, and the top of commit 007e247; all five own
+checks pass. The release run from a fresh clone is recorded in
+doc/release.rst when it has run.
+
+| target (release 1.3) | limit | release 1.2 | release 1.3 | run | commit |
+|---|---|---|---|---|---|
+| skew across the array, SS and FF | at most 60 and 45 ps (limit 100) | 94.6 and 68.4 ps | 55.2 and 34.4 ps | 052; 059, own `flat-timing` | b54b766; 007e247 |
+| latest clock arrival at SS | no later than 575.6 ps | 575.6 ps | 554.3 ps | 052; 059, own `flat-timing` | b54b766; 007e247 |
+| the top's port skew at SS (sign-off) | at most 35 ps (limit 50) | 42.9 ps | 14.3 ps | 052; 059 | b54b766; 007e247 |
+| the top's hold cells | at most 1,637 | 2,168 | 1,422 | 052; 059 | b54b766; 007e247 |
+| the top's clock buffers and delay cells | | 643 | 1,116 (64 placed by script, 27 lift cells, 47 pads, 978 in the local trees) | 049; 057 | b54b766; 007e247 |
+| the top's clock latency, mean at SS, TT, FF (sign-off) | | 497, 366, 292 ps | 497.7, 365.7, 291.9 ps | 052; 059 | b54b766; 007e247 |
+| the top's clock power, alone | reported | 1.65 mW (run 049's breakdown; 1.69 mW on the new basis) | 1.905 mW | 049, 056; 059 | b54b766; 007e247 |
+| power on the workload at TT, new basis | tile at most 9.8116 mW, top with its tiles at most 164.66 mW | tile 9.81 mW, top 164.66 mW (7.67 mW without the tiles) | tile 9.81 mW, top 164.62 mW (7.64 mW without the tiles) | 056; 059 | b54b766; 007e247 |
+| tile setup at SS, hold at FF | +0.42 and +2.28 ps or better | +0.42 and +2.28 ps | +0.42 and +2.28 ps (the same layout) | 052; 059 | b54b766 |
+| the top's setup at SS, TT, FF | met | +74.7, +205.9, +270.5 ps | +11.2, +201.9, +260.1 ps | 052; 059 | b54b766; 007e247 |
+| the top's hold at SS, TT, FF | met | +28.9, +17.0, +9.0 ps | +13.6, +7.3, +4.5 ps | 052; 059 | b54b766; 007e247 |
+| the H-tree's routed ways, root to each tile's pin | equal by construction | not measured | 291.8 to 295.7 um (spread 4.0 um) | 058 | 007e247 |
+| neighbour paths, every path of the flat design | met | +299.0 ps setup, +40.7 ps hold; +10.0 and +8.1 ps | +331.0 ps setup, +42.4 ps hold; +10.0 ps setup (inside a tile) and +3.7 ps hold (a top path; inside the tiles +8.1 ps) | 052; 059, own `flat-timing` | b54b766; 007e247 |
+
+Every other figure of release 1.2 below stands for release 1.3 too, except
+where 059 renews it; runs/signoff.csv holds the sign-off's recorded
+figures of both levels.
 
 ## Release 1.2
 
@@ -100,6 +157,7 @@ alone, and in some checks (doc/release.rst).
 | `make signoff` | both levels from the checkout to GDS, the sign-off command on each, then the own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make own-checks` | flat timing, pin offsets and channels, SLVT share, utilization and the scan shift |
 | `make tile-stage-power STAGE=8_cts` | the tile's power at a layout stage, by class, with the workload's activity played at the measured tile's ports; `POWER_TILE=dut.u_tile_r0_c1` plays another tile's |
+| `make top-clock-lengths`, `make top-clock-picture` | the routed length of the top's feed, H-tree and trunk nets and of each way from the H-tree's root to a tile's pin (build/pia_top/reports/clock_lengths.csv), and the picture of the structure over the floorplan (doc/pictures/pia_top_clock.png) |
 | `make power-breakdown` | the sign-off's power of both levels by class, unit and level, in build/power/breakdown/ |
 
 The project needs the installed `signoff` command (its sign-off), OpenROAD,
@@ -110,34 +168,30 @@ they run. `build/` is the work area.
 
 ## Open items
 
-- The top holds 2,168 hold cells, over the aim of 2,000 that release 1.1
-  met with 1,637 (run 052). Repair adds 787 at the tree stage and 1,384 at
-  global route, against 926 and 712 in release 1.1. At global route, 647 of
-  the 648 ends under 0 ps of hold at FF run from the tiles into the strips'
-  gated registers: 445 into the east strip's force FIFO entries and 202 into
-  the south strip's capture registers, which release 1.2 puts behind a gate
-  of their own; release 1.1 had 119 such ends. Why the east strip's ends
-  rose from 4 to 445 is not traced. Two trials of the top's tree did not
-  help (run 053), and the strips' 17-level tree has no trunk from the
-  array's middle, as the tiles' H-tree has.
-- The array's skew is 94.6 ps at SS against the limit of 100 ps, from 63.7
-  ps in release 1.1, and the top's port skew 42.9 ps against 50 ps, from
-  33.6 ps (run 052). The top's tree builder now keeps to one family of LVT
-  buffers by its own choice, which by its own estimate adds 19% to the
-  tree's latency: 620 buffers against 874, and 407.8 to 556.8 ps of
-  latency at the tree stage against 325.5 to 478.6 ps. In flat timing at
-  SS the east and south strips' registers now spread by 67 ps each,
-  against 35 and 50 ps with release 1.1's tree; the latest is an egress
-  register, behind ten buffers, the egress gate and two more (run 053).
-  Naming release 1.1's buffers for the builder took the skew to 110.9 ps,
-  against 87.4 ps on the same extraction, since the router then detoured a
-  branch of the tiles' H-tree.
+- A change in the strips' tree still moves the H-tree's wires a little:
+  with the strips' local trees on LVT buffers in place of SLVT, the west
+  south quarter's runs into the column-0 tiles' drivers grew by 3.0 and
+  2.8 um (1%), the east half's by up to 0.8 um, and six of the sixteen ways
+  from the H-tree's root stayed the same to 0.01 um (run 058). The column-0
+  drivers stand inside the west strip's logic, and the router makes room
+  for the drop to their pins differently when that logic changes.
+  Pre-routing those runs as fixed wires was not tried.
+- The tree stage balances the strips on the placement's estimates, which
+  put their registers 15 ps ahead of the tiles' mean arrival; extracted,
+  the strips stand 12 to 24 ps later than that (doc/plan.rst, "Top clock
+  tree"), and the skew at SS, 55.2 ps against the target of 60 ps, rests
+  on the strips' own spread of 22 to 43 ps (runs 057 and 059). Estimates that
+  foretell extraction at the tree stage were not tried.
+- The power goal is met by 0.035 mW: the top with its tiles draws
+  164.62 mW against 164.66 mW (run 057). The top's clock draws 1.905 mW
+  against release 1.2's 1.65 mW; the top's flavour swaps after routing,
+  new in this release (0.18 mW in run 057's attempt E), pay for it.
 - Timing margins are thin in the tile: setup at SS +0.42 ps, on a credit
-  input, and hold at FF +2.28 ps (run 052). In flat timing the tiles' own
-  paths keep +10.0 ps of setup and +8.1 ps of hold (run 052).
-- The sign-off counts every tile at the measured column-0 tile's power. A
-  column-1 tile estimates 9.98 mW with its own activity (run 048), and no
-  sign-off run measures it.
+  input, and hold at FF +2.28 ps (runs 052 and 059). In flat timing the
+  tiles' own paths keep +10.0 ps of setup and +8.1 ps of hold (059).
+- The sign-off counts every tile at the power of the heaviest,
+  `u_tile_r0_c2`, by our estimate of every tile (run 056); the other
+  fifteen are not signed off one by one.
 - Mutants that survive (doc/design_review.rst): the tile's stuck column-0
   term of the west force valid (survivor 107 of the tile's draw, 104 in
   release 1.1), equivalent at the ports; the tile's stage-6 priming term of
@@ -161,6 +215,6 @@ they run. `build/` is the work area.
 - doc/plan.rst: the implementation plan, stage map, tile ports, floorplan, size and clocking.
 - doc/integration.rst: what the node chip's integration needs: views, pins, clock, reset, scan, power and hand-off figures.
 - doc/design_review.rst: the findings of the three reviews and the runs that cover them.
-- doc/release.rst: what releases 1.1 and 1.0 contain, how it was built and judged, and its known limits.
+- doc/release.rst: what releases 1.3 to 1.0 contain, how each was built and judged, and their known limits.
 - runs/: the table of runs and a record of each run that decided something.
 - signoff/pending: every check that has not passed yet, with its figure.
