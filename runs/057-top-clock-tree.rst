@@ -273,7 +273,9 @@ What each attempt found:
 Release 1.3's tree
 ------------------
 
-V is the tree of release 1.3. Its clock cells: the root, the feed, one tile
+V is the tree of release 1.3. At its global route two ends stand under
+0 ps of hold at FF, both in the south strip (release 1.2: 648, 445 of them
+into the east strip's force FIFO entries). Its clock cells: the root, the feed, one tile
 delay cell, the H-tree's seven cells and sixteen tile drivers, eight trunk
 cells, six branches, twelve taps and twelve free heads (64 in all), 27 lift
 cells (five ahead of the heads, 22 ahead of the free heads), 47 pads and
