@@ -4,7 +4,8 @@ Releases
 Release 1.3
 -----------
 
-Release 1.3 of Nakusp-PIA is commit 007e247. It gives the top one designed
+Release 1.3 of Nakusp-PIA is commit 5ef1357, whose design is that of commit
+007e247. It gives the top one designed
 clock tree, at the same function, outlines, pins, clock and tile layout as
 release 1.2:
 
@@ -41,8 +42,14 @@ estimated slow and routed fast (run 057); release 1.3 leaves 2 ends under
 
 Both levels passed the sign-off whole with ``--record`` in the working
 checkout, on the tile rebuilt from the committed files and the top of
-commit 007e247 (run 059), and all five own checks pass. The release run
-from a fresh clone follows.
+commit 007e247 (run 059), and all five own checks pass. A fresh clone of
+commit 5ef1357 was then built into an empty build folder with ``make
+signoff SIGNOFF_FLAGS=--release`` (run 060): SIGNOFF PASS for the tile with
+28 checks and for the top with 30, the lock, the power goals and the
+record included, both routed DEFs byte for byte as in run 059, and all
+five own checks passed. ``make handoff`` in the same clone gathered the
+views of both levels, and CI passed 13 of 13 steps on 5ef1357 from a fresh
+clone with an empty HOME.
 
 Known limits of release 1.3: those of release 1.2 but the skew and hold
 cells, and these:

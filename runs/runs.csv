@@ -58,3 +58,4 @@ run,last_stage,wns_ps,tns_ps,cells,cell_area_um2,utilization,slvt_share,change,h
 057,detail_route,,,27969,5490.8,,0.039,"top clock tree designed (doc/plan.rst, Top clock tree): root, feed, H-tree and trunks placed by script and routed first in corridors on M6/M7; strips balanced to the tiles' mean arrival less 15 ps by SLVT delay cells and pads; east strip's 445 ends traced to estimate-to-route shifts; attempts A to V, V adopted: flat skew 54.1/32.2 ps SS/FF on the flow's extraction, 1,422 hold cells, top alone 7.64 mW (clock 1.905 mW)",,,0,1422
 058,detail_route,,,,,,,"H-tree branch lengths: ways from the H-tree's root to the 16 tile pins 291.8 to 295.7 um (spread 4.0 um); with only the strips' local trees changed to LVT, the west south quarter's runs into column 0 grew 3.0 and 2.8 um, the east half up to 0.8 um, six ways unchanged to 0.01 um",,,,
 059,signoff,11.2,0.0,27969,5490.8,,0.039,"release 1.3 in the working checkout: tile rebuilt byte-identical to release 1.2's views; pia_tile and pia_top SIGNOFF PASS with --record (27 and 29 checks, power goals met: 9.81 and 164.62 mW); own checks 5 of 5 after the facing-pin check took clock inverters for repeaters; flat skew 55.2/34.4 ps on the sign-off's extraction, port skew 14.3 ps",4.5,,0,1422
+060,signoff,11.2,0.0,27969,5490.8,,0.039,"release 1.3: make signoff SIGNOFF_FLAGS=--release from a fresh clone of 5ef1357 into an empty build folder, 80 minutes: pia_tile and pia_top SIGNOFF PASS under the release bars (28 and 30 checks, the lock and power goals included), record 16 of 16 each; both DEFs byte-identical to run 059; own checks 5 of 5; make handoff in the clone; CI 13 of 13 on 5ef1357",4.5,,0,1422

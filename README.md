@@ -46,28 +46,32 @@ layout, and the top with its tiles 164.66 mW; those are the goals (run
 056). On the old basis, the column-0 tile `u_tile_r0_c0`, release 1.2 was
 signed off at 9.10 and 153.3 mW (run 052).
 
-Both levels pass the sign-off whole in the working checkout with
-`--record` (run 059: the tile with 27 checks, the top with 29, the lock and
-the power goals included), on the tile rebuilt from the committed files,
-byte for byte release 1.2's, and the top of commit 007e247; all five own
-checks pass. The release run from a fresh clone is recorded in
-doc/release.rst when it has run.
+Release 1.3 is commit 5ef1357, whose design is that of commit 007e247. A
+fresh clone of it, built into an empty folder with `make signoff
+SIGNOFF_FLAGS=--release`, gave SIGNOFF PASS for both levels under the
+release bars (run 060: the tile with 28 checks and the top with 30, the
+lock, the power goals and the record of 16 figures each included), and all
+five own checks pass. Both routed DEFs equal those of run 059, built with
+`--record` in the working checkout, byte for byte. `make handoff` in that
+clone gathered the 22 views (their manifest is runs/060-handoff-manifest.csv),
+CI passed 13 of 13 steps on 5ef1357 from a fresh clone with an empty HOME,
+and signoff/pending is empty.
 
 | target (release 1.3) | limit | release 1.2 | release 1.3 | run | commit |
 |---|---|---|---|---|---|
-| skew across the array, SS and FF | at most 60 and 45 ps (limit 100) | 94.6 and 68.4 ps | 55.2 and 34.4 ps | 052; 059, own `flat-timing` | b54b766; 007e247 |
-| latest clock arrival at SS | no later than 575.6 ps | 575.6 ps | 554.3 ps | 052; 059, own `flat-timing` | b54b766; 007e247 |
-| the top's port skew at SS (sign-off) | at most 35 ps (limit 50) | 42.9 ps | 14.3 ps | 052; 059 | b54b766; 007e247 |
-| the top's hold cells | at most 1,637 | 2,168 | 1,422 | 052; 059 | b54b766; 007e247 |
+| skew across the array, SS and FF | at most 60 and 45 ps (limit 100) | 94.6 and 68.4 ps | 55.2 and 34.4 ps | 052; 059 and 060, own `flat-timing` | b54b766; 007e247 |
+| latest clock arrival at SS | no later than 575.6 ps | 575.6 ps | 554.3 ps | 052; 059 and 060, own `flat-timing` | b54b766; 007e247 |
+| the top's port skew at SS (sign-off) | at most 35 ps (limit 50) | 42.9 ps | 14.3 ps | 052; 059 and 060 | b54b766; 007e247 |
+| the top's hold cells | at most 1,637 | 2,168 | 1,422 | 052; 059 and 060 | b54b766; 007e247 |
 | the top's clock buffers and delay cells | | 643 | 1,116 (64 placed by script, 27 lift cells, 47 pads, 978 in the local trees) | 049; 057 | b54b766; 007e247 |
-| the top's clock latency, mean at SS, TT, FF (sign-off) | | 497, 366, 292 ps | 497.7, 365.7, 291.9 ps | 052; 059 | b54b766; 007e247 |
+| the top's clock latency, mean at SS, TT, FF (sign-off) | | 497, 366, 292 ps | 497.7, 365.7, 291.9 ps | 052; 059 and 060 | b54b766; 007e247 |
 | the top's clock power, alone | reported | 1.65 mW (run 049's breakdown; 1.69 mW on the new basis) | 1.905 mW | 049, 056; 059 | b54b766; 007e247 |
 | power on the workload at TT, new basis | tile at most 9.8116 mW, top with its tiles at most 164.66 mW | tile 9.81 mW, top 164.66 mW (7.67 mW without the tiles) | tile 9.81 mW, top 164.62 mW (7.64 mW without the tiles) | 056; 059 | b54b766; 007e247 |
-| tile setup at SS, hold at FF | +0.42 and +2.28 ps or better | +0.42 and +2.28 ps | +0.42 and +2.28 ps (the same layout) | 052; 059 | b54b766 |
-| the top's setup at SS, TT, FF | met | +74.7, +205.9, +270.5 ps | +11.2, +201.9, +260.1 ps | 052; 059 | b54b766; 007e247 |
-| the top's hold at SS, TT, FF | met | +28.9, +17.0, +9.0 ps | +13.6, +7.3, +4.5 ps | 052; 059 | b54b766; 007e247 |
+| tile setup at SS, hold at FF | +0.42 and +2.28 ps or better | +0.42 and +2.28 ps | +0.42 and +2.28 ps (the same layout) | 052; 059 and 060 | b54b766 |
+| the top's setup at SS, TT, FF | met | +74.7, +205.9, +270.5 ps | +11.2, +201.9, +260.1 ps | 052; 059 and 060 | b54b766; 007e247 |
+| the top's hold at SS, TT, FF | met | +28.9, +17.0, +9.0 ps | +13.6, +7.3, +4.5 ps | 052; 059 and 060 | b54b766; 007e247 |
 | the H-tree's routed ways, root to each tile's pin | equal by construction | not measured | 291.8 to 295.7 um (spread 4.0 um) | 058 | 007e247 |
-| neighbour paths, every path of the flat design | met | +299.0 ps setup, +40.7 ps hold; +10.0 and +8.1 ps | +331.0 ps setup, +42.4 ps hold; +10.0 ps setup (inside a tile) and +3.7 ps hold (a top path; inside the tiles +8.1 ps) | 052; 059, own `flat-timing` | b54b766; 007e247 |
+| neighbour paths, every path of the flat design | met | +299.0 ps setup, +40.7 ps hold; +10.0 and +8.1 ps | +331.0 ps setup, +42.4 ps hold; +10.0 ps setup (inside a tile) and +3.7 ps hold (a top path; inside the tiles +8.1 ps) | 052; 059 and 060, own `flat-timing` | b54b766; 007e247 |
 
 Every other figure of release 1.2 below stands for release 1.3 too, except
 where 059 renews it; runs/signoff.csv holds the sign-off's recorded
