@@ -5,9 +5,8 @@ Release 1.3
 -----------
 
 Release 1.3 of Nakusp-PIA is commit 5ef1357, whose design is that of commit
-007e247. It gives the top one designed
-clock tree, at the same function, outlines, pins, clock and tile layout as
-release 1.2:
+007e247. It gives the top one designed clock tree, at the same function,
+outlines, pins, clock and tile layout as release 1.2:
 
 - A root beside the ``clk`` pin, a feed to the array's middle, an H-tree
   to the sixteen tiles' pins, and three trunks from the feed to heads in
