@@ -190,6 +190,11 @@ they run. `build/` is the work area.
   164.62 mW against 164.66 mW (run 057). The top's clock draws 1.905 mW
   against release 1.2's 1.65 mW; the top's flavour swaps after routing,
   new in this release (0.18 mW in run 057's attempt E), pay for it.
+- The top's flavour swaps after routing spend setup down to a 10 ps floor:
+  its setup at SS is +11.2 ps (release 1.2: +74.7 ps), and the detailed
+  route stage's own summary, which times on the global routes' estimates
+  after the swaps, shows -89.2 ps on the path that the sign-off finds at
+  +11.2 ps (run 059), so that summary is no judge of setup.
 - Timing margins are thin in the tile: setup at SS +0.42 ps, on a credit
   input, and hold at FF +2.28 ps (runs 052 and 059). In flat timing the
   tiles' own paths keep +10.0 ps of setup and +8.1 ps of hold (059).
