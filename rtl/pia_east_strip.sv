@@ -14,7 +14,6 @@ module pia_east_strip (
   input  logic [1:0][pia_pkg::RECORD_BITS-1:0] unload_data,
   output logic unload_take,
   input  logic unload_done,
-  output logic batch_done,
 
   output logic [1:0] egress_valid,
   output logic [255:0] egress_data,
@@ -31,17 +30,26 @@ module pia_east_strip (
   end
 
   // FLUSH
-  // The chained reset arrives several cycles after the egress reset. Until
-  // it has, the merge is held so that no record from before the reset
-  // reaches the cleared egress register.
-  logic flush;
+  // The chained reset reaches this strip's register six edges after an edge
+  // that samples rst_n low. The registers it passes through have no reset,
+  // so until then it can carry values left by power-up or a scan shift. The
+  // merge is held for six edges after the last edge that samples rst_n low,
+  // and from then on for as long as the chained reset is low, so no record
+  // from before the reset reaches the cleared egress register.
+  localparam logic [2:0] CHAIN_DELAY = 3'd6;
+
+  logic [2:0] reset_age;
   logic running;
 
   always_ff @(posedge clk) begin
-    flush <= !egress_rst_n || (flush && strip_rst_n);
+    if (!egress_rst_n) begin
+      reset_age <= 3'd0;
+    end else if (reset_age != CHAIN_DELAY) begin
+      reset_age <= reset_age + 3'd1;
+    end
   end
 
-  assign running = !flush && strip_rst_n;
+  assign running = (reset_age == CHAIN_DELAY) && strip_rst_n;
 
   // FORCE FIFOS
   logic [ROWS-1:0] row_pop;
@@ -199,15 +207,6 @@ module pia_east_strip (
       next_row <= 2'd0;
     end else if (offer_valid[0] && (phase == STREAM)) begin
       next_row <= (second_found ? second_row : first_row) + 2'd1;
-    end
-  end
-
-  // BATCH DONE
-  always_ff @(posedge clk) begin
-    if (!strip_rst_n) begin
-      batch_done <= 1'b0;
-    end else begin
-      batch_done <= end_batch;
     end
   end
 

@@ -101,7 +101,10 @@ module pia_row_launcher (
   end
 
   // BATCH FENCE
-  // The kind is checked at each source to keep it off the wide select.
+  // The fence closes behind a launched BATCH_END and opens on batch done,
+  // which the south strip raises once its unload has read every
+  // accumulator. The kind is checked at each source to keep it off the wide
+  // select.
   logic launch_batch_end;
 
   assign launch_batch_end = (take_head && (head_data[KIND_MSB:KIND_LSB] == KIND_BATCH_END))

@@ -5,7 +5,6 @@ module pia_south_strip (
   input  logic scan_en,
 
   output logic east_rst_n,                       // stretched reset, four relays on
-  input  logic batch_done_east,
   output logic batch_done_west,
 
   input  logic unload_start,
@@ -45,19 +44,6 @@ module pia_south_strip (
     strip_rst_n <= reset_relay[3];
   end
 
-  // BATCH DONE RELAYS
-  logic batch_done_middle;
-
-  always_ff @(posedge clk) begin
-    if (!strip_rst_n) begin
-      batch_done_middle <= 1'b0;
-      batch_done_west <= 1'b0;
-    end else begin
-      batch_done_middle <= batch_done_east;
-      batch_done_west <= batch_done_middle;
-    end
-  end
-
   // SEQUENCER
   logic issue;
   logic [1:0] issue_row;
@@ -85,6 +71,26 @@ module pia_south_strip (
     .capture_slot(capture_slot),
     .finished(finished)
   );
+
+  // BATCH DONE
+  // The sequencer finishes once the capture registers hold the last
+  // command's words, so every accumulator of the batch has been read. Done
+  // is a pulse at the first edge after that, and runs west through two
+  // relays to the west strip, which opens its batch fence on it.
+  logic finished_before;
+  logic batch_done_middle;
+
+  always_ff @(posedge clk) begin
+    if (!strip_rst_n) begin
+      finished_before <= 1'b0;
+      batch_done_middle <= 1'b0;
+      batch_done_west <= 1'b0;
+    end else begin
+      finished_before <= finished;
+      batch_done_middle <= finished && !finished_before;
+      batch_done_west <= batch_done_middle;
+    end
+  end
 
   // COLUMN FEET
   // Each column has its own command register and capture register at its

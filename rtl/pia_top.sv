@@ -69,11 +69,10 @@ module pia_top (
   end
 
   // EAST STRIP
-  // Its chained reset and batch done travel through relays in the south
-  // strip. The egress valid bits take rst_n straight from the pin, so the
-  // egress offers nothing in any cycle after an edge that samples it low.
+  // Its chained reset travels through relays in the south strip. The egress
+  // valid bits take rst_n straight from the pin, so the egress offers
+  // nothing in any cycle after an edge that samples it low.
   logic east_rst_n;
-  logic batch_done_east;
   logic unload_start;
   logic [1:0] unload_valid;
   logic [1:0][RECORD_BITS-1:0] unload_data;
@@ -104,7 +103,6 @@ module pia_top (
     .unload_data(unload_data),
     .unload_take(unload_take),
     .unload_done(unload_done),
-    .batch_done(batch_done_east),
     .egress_valid(egress_valid),
     .egress_data(egress_data),
     .egress_ready(egress_ready)
@@ -125,7 +123,6 @@ module pia_top (
     .rst_n(stretched_rst_n),
     .scan_en(scan_en),
     .east_rst_n(east_rst_n),
-    .batch_done_east(batch_done_east),
     .batch_done_west(batch_done_west),
     .unload_start(unload_start),
     .column_command(south_command),
