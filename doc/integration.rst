@@ -247,8 +247,8 @@ from before the reset, which the network may keep or drop.
 
 Reset clears the slot valid bits and sets the window to -1, so no pair is
 evaluated until a CONFIG arrives. The table, cutoff, shifts and slot contents
-survive a reset but are not to be relied on, and the network should send
-TABLE, CONFIG and RESIDENT records again before the first atom.
+are undefined after a reset, so the network sends TABLE, CONFIG and RESIDENT
+records again before the first atom.
 
 Scan
 ----

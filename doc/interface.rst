@@ -301,9 +301,9 @@ signed 32-bit words.
      - none
      - TABLE
 
-Registers without a reset value keep their contents through a reset but are
-undefined after power-up. The window's reset value matches nothing, so no
-pair is evaluated until a CONFIG arrives.
+Registers without a reset value are undefined after power-up and after a
+reset. The window's reset value matches nothing, so no pair is evaluated
+until a CONFIG arrives.
 
 A RESIDENT is applied by the tile that its row and column name. It loads the
 slot, sets the valid bit and clears the accumulator. TABLE and CONFIG are
@@ -501,8 +501,8 @@ domain. A pulse of any length, one cycle included, gives a full reset.
 - Records inside the block when the reset arrives are lost, including an
   unload in progress.
 - Reset clears the slot valid bits and sets the window to -1. Table,
-  cutoff_sq, the shifts, slot fields and accumulators keep their contents
-  but are not to be relied on.
+  cutoff_sq, the shifts, slot fields and accumulators are undefined after
+  it.
 - After reset the first beat is taken at the first edge at which
   ``ingress_ready`` is high.
 
