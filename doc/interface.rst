@@ -420,8 +420,8 @@ BATCH_END closes a batch. The block applies these rules:
   unload starts: every ATOM ahead of it has its ATOM_FORCE record on the
   egress first, and every pair ahead of it is in the accumulators.
 - No record transferred behind a BATCH_END (including record 1 of the same
-  beat) reaches a tile before the unload has left the egress. Such records
-  wait in the block and are transferred on the ingress as room allows.
+  beat) changes the batch's RESIDENT_FORCE records, and none of their egress
+  records leaves ahead of its BATCH_END record.
 - The unload reads and clears the accumulator of every loaded slot. Slots
   stay loaded, with their valid bits set, until a RESIDENT replaces them.
 - The RESIDENT_FORCE records leave in ascending order of row, then slot,
@@ -434,21 +434,24 @@ next batch. The BATCH_END record is the batch's last egress record whatever
 the egress backpressure and whichever row's atoms came last: no record of
 the batch, of any row, follows it.
 
+Whatever ``egress_ready`` does, the BATCH_END record is offered alone in
+lane 0 of its beat and never shares a beat with a RESIDENT_FORCE record. The
+records of one row and slot leave in column order, two to a beat, and never
+share a beat with another slot's. When that slot is loaded in an odd number
+of columns, its last beat holds one record, in lane 0.
+
 With ``egress_ready`` high in every cycle from the one in which the batch's
-last ATOM_FORCE record is first offered to the one in which its BATCH_END
-leaves, the unload keeps this pace:
+last ATOM_FORCE record is first offered (for a batch without atoms, from the
+one after its BATCH_END is transferred on the ingress) to the one in which
+its BATCH_END record leaves, the unload keeps this pace:
 
 - With every slot of every tile loaded, the 80 RESIDENT_FORCE records leave
   two to a beat in 40 beats: five runs of eight beats on consecutive edges,
   with two edges without a beat after each of the first four runs. If the
   first RESIDENT_FORCE beat is transferred at edge k, the last is
   transferred at edge k + 47 and the BATCH_END record at edge k + 49.
-- Whatever is loaded, the BATCH_END record is offered alone in lane 0 of
-  its beat, and at least two edges after the beat that holds the last
-  RESIDENT_FORCE record, so the two never share a beat.
-- The records of one row and slot leave in column order, two to a beat,
-  and never share a beat with another slot's. When that slot is loaded in
-  an odd number of columns, its last beat holds one record, in lane 0.
+- Whatever is loaded, the BATCH_END record is offered at least two edges
+  after the beat that holds the last RESIDENT_FORCE record.
 
 Order and shared resources
 --------------------------
@@ -470,7 +473,8 @@ Order and shared resources
    * - atom behind TABLE, CONFIG or RESIDENT
      - uses the new contents
    * - any record behind BATCH_END
-     - held until the unload has left the egress
+     - applied after the unload has read the accumulators; its records leave
+       after the BATCH_END record
    * - unload against egress backpressure
      - the unload waits; nothing is lost
    * - egress backpressure

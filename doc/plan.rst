@@ -39,10 +39,25 @@ Data flow
   column 0 start from zero, and tiles of column 3 forward no atoms.
 - The east strip queues each row's force lane and merges up to two records
   a cycle into the egress.
-- At a BATCH_END, the west strip stops launching until the unload has left
-  the egress. When all four rows have delivered the BATCH_END on their
-  force lanes, the south strip unloads the accumulators over one column bus
-  per tile column.
+- Each row launcher in the west strip closes its batch fence behind a
+  launched BATCH_END and opens it on batch done. When all four rows have
+  delivered the BATCH_END on their force lanes, the south strip unloads the
+  accumulators over one column bus per tile column.
+- The south strip raises batch done as a one-cycle pulse at the first edge
+  after its unload sequencer finishes, that is once the capture registers
+  hold the last command's column words, so every accumulator of the batch
+  has been read and cleared. The pulse runs west through two relays in the
+  south strip (``batch_done_middle`` in the south-east corner,
+  ``batch_done_west`` in the south-west corner) and one register in the
+  west strip (``batch_done_held``). The fence opens at the fourth edge
+  after the sequencer finishes, and the launchers launch again from the
+  next edge.
+- The records behind a BATCH_END therefore reach the tiles while the
+  unload's last records and the BATCH_END record are still draining to the
+  egress. Their ATOM_FORCE records queue in the east strip's force FIFOs
+  behind the batch-end marks and leave after the BATCH_END record. With
+  ``egress_ready`` high, the next batch's first ATOM_FORCE record can leave
+  at the edge after the BATCH_END record.
 
 Stage map
 ---------
