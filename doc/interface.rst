@@ -79,7 +79,8 @@ records of a beat are transferred together, and record 0 comes before
 record 1 in every ordering rule below. A beat with ``ingress_valid`` of
 ``2'b10`` is legal. The source may change or drop an offered beat at any
 time. ``ingress_ready`` does not depend on ``ingress_valid`` in the same
-cycle.
+cycle. After the release from reset, ``ingress_ready`` is high in every cycle
+in which the block holds no record.
 
 An egress beat is transferred at a rising edge that samples
 ``egress_valid`` non-zero and ``egress_ready`` high. Once offered, a beat
@@ -521,10 +522,15 @@ Latency is counted from the edge that transfers an ATOM on the ingress to
 the edge that transfers its ATOM_FORCE record on the egress. It is at most
 28 cycles when the atom waits for nothing but its own pairs: no row buffer
 ahead of it holds a record, no tile is busy with another atom and
-``egress_ready`` is high. This holds for an atom that matches every slot of
-every tile of its row. An atom that matches no slot of its row takes at most
-14 cycles under the same conditions, because it never enters a tile's pair
-pipeline.
+``egress_ready`` is high. At the ports these conditions hold for an atom
+alone in its beat when every earlier ATOM_FORCE and BATCH_END record has left
+the egress, no other record for its row (TABLE, CONFIG and BATCH_END are for
+every row) was transferred in the 32 edges before it or was held behind a
+BATCH_END whose record left the egress in those edges, and ``egress_ready``
+stays high until its record leaves. The bound holds for an atom that matches
+every slot of every tile of its row. An atom that matches no slot of its row
+takes at most 14 cycles under the same conditions, because it never enters a
+tile's pair pipeline.
 
 Each row takes one record every two cycles. Each tile evaluates one pair
 per cycle. When atoms meet more residents than that, the row slows down and
@@ -533,12 +539,12 @@ batch in which every atom matches every slot of its row, the array
 evaluates 16 pairs per cycle, less only the fill and drain at the batch's
 ends.
 
-The row rate holds whatever the number of matches. With atoms offered two
-a beat in every cycle and spread evenly over the rows, a row takes one atom
-every two cycles when each atom matches at most two slots of each tile. In
-a long batch in which each atom matches exactly two slots of every tile of
-its row, the array again evaluates 16 pairs per cycle, and 8 with exactly
-one.
+With atoms offered two a beat in every cycle and spread evenly over the
+rows, in an order that repeats every four beats and gives each row two of
+their eight places, a row takes one atom every two cycles when each atom
+matches at most two slots of each tile. In a long batch in which each atom
+matches exactly two slots of every tile of its row, the array again
+evaluates 16 pairs per cycle, and 8 with exactly one.
 
 Scan
 ----
