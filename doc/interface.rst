@@ -79,7 +79,8 @@ records of a beat are transferred together, and record 0 comes before
 record 1 in every ordering rule below. A beat with ``ingress_valid`` of
 ``2'b10`` is legal. The source may change or drop an offered beat at any
 time. ``ingress_ready`` does not depend on ``ingress_valid`` in the same
-cycle.
+cycle. After the release from reset, ``ingress_ready`` is high in every cycle
+in which the block holds no record.
 
 An egress beat is transferred at a rising edge that samples
 ``egress_valid`` non-zero and ``egress_ready`` high. Once offered, a beat
@@ -301,9 +302,9 @@ signed 32-bit words.
      - none
      - TABLE
 
-Registers without a reset value keep their contents through a reset but are
-undefined after power-up. The window's reset value matches nothing, so no
-pair is evaluated until a CONFIG arrives.
+Registers without a reset value are undefined after power-up and after a
+reset. The window's reset value matches nothing, so no pair is evaluated
+until a CONFIG arrives.
 
 A RESIDENT is applied by the tile that its row and column name. It loads the
 slot, sets the valid bit and clears the accumulator. TABLE and CONFIG are
@@ -420,8 +421,8 @@ BATCH_END closes a batch. The block applies these rules:
   unload starts: every ATOM ahead of it has its ATOM_FORCE record on the
   egress first, and every pair ahead of it is in the accumulators.
 - No record transferred behind a BATCH_END (including record 1 of the same
-  beat) reaches a tile before the unload has left the egress. Such records
-  wait in the block and are transferred on the ingress as room allows.
+  beat) changes the batch's RESIDENT_FORCE records, and none of their egress
+  records leaves ahead of its BATCH_END record.
 - The unload reads and clears the accumulator of every loaded slot. Slots
   stay loaded, with their valid bits set, until a RESIDENT replaces them.
 - The RESIDENT_FORCE records leave in ascending order of row, then slot,
@@ -434,21 +435,24 @@ next batch. The BATCH_END record is the batch's last egress record whatever
 the egress backpressure and whichever row's atoms came last: no record of
 the batch, of any row, follows it.
 
+Whatever ``egress_ready`` does, the BATCH_END record is offered alone in
+lane 0 of its beat and never shares a beat with a RESIDENT_FORCE record. The
+records of one row and slot leave in column order, two to a beat, and never
+share a beat with another slot's. When that slot is loaded in an odd number
+of columns, its last beat holds one record, in lane 0.
+
 With ``egress_ready`` high in every cycle from the one in which the batch's
-last ATOM_FORCE record is first offered to the one in which its BATCH_END
-leaves, the unload keeps this pace:
+last ATOM_FORCE record is first offered (for a batch without atoms, from the
+one after its BATCH_END is transferred on the ingress) to the one in which
+its BATCH_END record leaves, the unload keeps this pace:
 
 - With every slot of every tile loaded, the 80 RESIDENT_FORCE records leave
   two to a beat in 40 beats: five runs of eight beats on consecutive edges,
   with two edges without a beat after each of the first four runs. If the
   first RESIDENT_FORCE beat is transferred at edge k, the last is
   transferred at edge k + 47 and the BATCH_END record at edge k + 49.
-- Whatever is loaded, the BATCH_END record is offered alone in lane 0 of
-  its beat, and at least two edges after the beat that holds the last
-  RESIDENT_FORCE record, so the two never share a beat.
-- The records of one row and slot leave in column order, two to a beat,
-  and never share a beat with another slot's. When that slot is loaded in
-  an odd number of columns, its last beat holds one record, in lane 0.
+- Whatever is loaded, the BATCH_END record is offered at least two edges
+  after the beat that holds the last RESIDENT_FORCE record.
 
 Order and shared resources
 --------------------------
@@ -470,7 +474,8 @@ Order and shared resources
    * - atom behind TABLE, CONFIG or RESIDENT
      - uses the new contents
    * - any record behind BATCH_END
-     - held until the unload has left the egress
+     - applied after the unload has read the accumulators; its records leave
+       after the BATCH_END record
    * - unload against egress backpressure
      - the unload waits; nothing is lost
    * - egress backpressure
@@ -501,8 +506,8 @@ domain. A pulse of any length, one cycle included, gives a full reset.
 - Records inside the block when the reset arrives are lost, including an
   unload in progress.
 - Reset clears the slot valid bits and sets the window to -1. Table,
-  cutoff_sq, the shifts, slot fields and accumulators keep their contents
-  but are not to be relied on.
+  cutoff_sq, the shifts, slot fields and accumulators are undefined after
+  it.
 - After reset the first beat is taken at the first edge at which
   ``ingress_ready`` is high.
 
@@ -517,10 +522,15 @@ Latency is counted from the edge that transfers an ATOM on the ingress to
 the edge that transfers its ATOM_FORCE record on the egress. It is at most
 28 cycles when the atom waits for nothing but its own pairs: no row buffer
 ahead of it holds a record, no tile is busy with another atom and
-``egress_ready`` is high. This holds for an atom that matches every slot of
-every tile of its row. An atom that matches no slot of its row takes at most
-14 cycles under the same conditions, because it never enters a tile's pair
-pipeline.
+``egress_ready`` is high. At the ports these conditions hold for an atom
+alone in its beat when every earlier ATOM_FORCE and BATCH_END record has left
+the egress, no other record for its row (TABLE, CONFIG and BATCH_END are for
+every row) was transferred in the 32 edges before it or was held behind a
+BATCH_END whose record left the egress in those edges, and ``egress_ready``
+stays high until its record leaves. The bound holds for an atom that matches
+every slot of every tile of its row. An atom that matches no slot of its row
+takes at most 14 cycles under the same conditions, because it never enters a
+tile's pair pipeline.
 
 Each row takes one record every two cycles. Each tile evaluates one pair
 per cycle. When atoms meet more residents than that, the row slows down and
@@ -529,12 +539,12 @@ batch in which every atom matches every slot of its row, the array
 evaluates 16 pairs per cycle, less only the fill and drain at the batch's
 ends.
 
-The row rate holds whatever the number of matches. With atoms offered two
-a beat in every cycle and spread evenly over the rows, a row takes one atom
-every two cycles when each atom matches at most two slots of each tile. In
-a long batch in which each atom matches exactly two slots of every tile of
-its row, the array again evaluates 16 pairs per cycle, and 8 with exactly
-one.
+With atoms offered two a beat in every cycle and spread evenly over the
+rows, in an order that repeats every four beats and gives each row two of
+their eight places, a row takes one atom every two cycles when each atom
+matches at most two slots of each tile. In a long batch in which each atom
+matches exactly two slots of every tile of its row, the array again
+evaluates 16 pairs per cycle, and 8 with exactly one.
 
 Scan
 ----
