@@ -48,8 +48,8 @@ below is a fault that was shown with a failing case. The plan in
        The second record reaches its tile before the unload and clears, or
        adds to, an accumulator of the batch being unloaded.
      - After launching a BATCH_END, the west strip launches nothing into
-       any row until the unload has left the egress. Ready follows FIFO
-       room only.
+       any row until the south strip's unload has read every accumulator.
+       Ready follows FIFO room only.
      - ``batchend``: BATCH_END in either lane followed by RESIDENT, ATOM
        and a second BATCH_END in the same and the next beat.
    * - 4
@@ -222,7 +222,8 @@ left alive.
      - The specification gives the unload's pace with ``egress_ready``
        high: with every slot loaded, 40 beats in five runs of eight and
        BATCH_END two edges after the last RESIDENT_FORCE beat; in every
-       unload BATCH_END alone in lane 0 and at least two edges after it.
+       unload BATCH_END alone in lane 0, and with ``egress_ready`` high at
+       least two edges after the last RESIDENT_FORCE beat.
      - ``batchend``: batches with every slot loaded and one with a single
        slot, held to the edge; every unload with ``egress_ready`` high is
        held to the general rules. The model gives the schedule.
