@@ -223,4 +223,11 @@ module pia_east_strip (
     .egress_ready(egress_ready)
   );
 
+  // CHECKS
+  // The hold counts on the chained reset's depth, so the chained reset must
+  // be low at the edge that ends the count.
+`ifndef SYNTHESIS
+  chain_depth: assert property (@(posedge clk) (egress_rst_n === 1'b1 && reset_age == CHAIN_DELAY - 3'd1) |=> strip_rst_n === 1'b0);
+`endif
+
 endmodule
