@@ -172,7 +172,7 @@ The budgets assume these loads and drivers:
 Clock
 -----
 
-The top's clock tree is its own (doc/plan.rst, "Top clock tree"): a root
+The top's clock tree is its own (the implementation plan, "Top clock tree"): a root
 beside the ``clk`` pin, a feed to the middle of the array, an H-tree along
 the channels to a driver beside each tile's pin, and trunks from the feed
 to the middles of the three strips, whose registers are balanced against
@@ -532,7 +532,7 @@ What the sign-off of these views does not cover
   of the pipeline's new range gate, which only four-state simulation sees and
   the pipeline's unit test catches; and, in the top's draw, the reset of one
   tile's slot register, whose value never travels with a valid bit
-  (doc/design_review.rst).
+  (the design review).
 - The top's 2,168 hold cells (run 052) are over the aim of 2,000. Most of
   them pad the paths from the tiles into the east strip's force FIFO
   entries and the south strip's capture registers, found at global route

@@ -13,7 +13,7 @@ outlines, pins, clock and tile layout as release 1.2:
   the strips' middles, each with two branches and four taps: every cell
   placed by the flow's script at points from the floorplan, every wire in
   corridors on M6 and M7 at twice the width and spacing, routed first
-  within 1% of the corridors' length (doc/plan.rst, "Top clock tree").
+  within 1% of the corridors' length (the implementation plan, "Top clock tree").
 - Each gated group takes its clock at one level, below the tap nearest it;
   the registers that no gate clocks hang on a free head beside the tap. The
   tree builder builds only the local trees, from named SLVT buffers.

@@ -25,7 +25,7 @@ branches and taps, as routed.*
 
 ## Release 1.3
 
-Release 1.3 gives the top one designed clock tree (doc/plan.rst, "Top
+Release 1.3 gives the top one designed clock tree (the implementation plan, "Top
 clock tree"; runs 057 and 058). A root at the clock port drives a feed, the
 feed an H-tree to the sixteen tiles' clock pins and three trunks to heads
 in the middles of the west, east and south strips; each head drives two
@@ -85,7 +85,7 @@ top with its sixteen tiles from 176.9 to 153.3 mW, 13.5% and 13.3% less,
 against targets of 9.47 and 159.2 mW. Registers that loaded in every cycle
 for nothing stop their clocks, the tile's clock tree has leaves of up to 64
 pins, its chains keep only their end latches, and placement, repair and
-threshold swaps after routing price the workload's power (doc/plan.rst,
+threshold swaps after routing price the workload's power (the implementation plan,
 "Power"; runs 048 to 050).
 
 Release 1.2 is commit 93115d6, whose design is that of commit b54b766. A
@@ -113,7 +113,7 @@ do not. Our estimate of a column-1 tile with its own activity falls from
 Every figure below names the run in runs/ that made it (runs/runs.csv, the
 records beside it, and runs/signoff.csv for the sign-off command's recorded
 figures), and the commit of that run's layout. What each release closes and
-leaves open is in doc/release.rst and in the open items below.
+leaves open is in the release notes and in the open items below.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -149,7 +149,7 @@ leaves open is in doc/release.rst and in the open items below.
 Release 1.1 is commit bbc9d5a, signed off from a fresh clone under the
 release bars in run 047. It differs from release 1.0 (commit d3c86e6, run
 044) in the top's hold repair, which uses the kit's slowest delay cell
-alone, and in some checks (doc/release.rst).
+alone, and in some checks (the release notes).
 
 ## Using it
 
@@ -157,7 +157,7 @@ alone, and in some checks (doc/release.rst).
 |---|---|
 | `.ci/run` | the test command: model and unit tests, the four-state reset run, the function checks of both levels (bench, coverage, mutants) with the sign-off command, the tile through global placement with its checks, equivalence and early sign-off, and the top's synthesis with its early sign-off |
 | `make` | the views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF; the top in a make of its own once the tile's views exist |
-| `make handoff` | the views and the stand-alone SDC of each mode for both levels, gathered in build/handoff/ with a manifest of sizes, checksums, commit and sign-off verdicts (doc/integration.rst) |
+| `make handoff` | the views and the stand-alone SDC of each mode for both levels, gathered in build/handoff/ with a manifest of sizes, checksums, commit and sign-off verdicts (the integration notes) |
 | `make signoff` | both levels from the checkout to GDS, the sign-off command on each, then the own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make own-checks` | flat timing, pin offsets and channels, SLVT share, utilization and the scan shift |
 | `make tile-stage-power STAGE=8_cts` | the tile's power at a layout stage, by class, with the workload's activity played at the measured tile's ports; `POWER_TILE=dut.u_tile_r0_c1` plays another tile's |
@@ -182,7 +182,7 @@ they run. `build/` is the work area.
   Pre-routing those runs as fixed wires was not tried.
 - The tree stage balances the strips on the placement's estimates, which
   put their registers 15 ps ahead of the tiles' mean arrival; extracted,
-  the strips stand 12 to 24 ps later than that (doc/plan.rst, "Top clock
+  the strips stand 12 to 24 ps later than that (the implementation plan, "Top clock
   tree"), and the skew at SS, 55.2 ps against the target of 60 ps, rests
   on the strips' own spread of 22 to 43 ps (runs 057 and 059). Estimates that
   foretell extraction at the tree stage were not tried.
@@ -201,7 +201,7 @@ they run. `build/` is the work area.
 - The sign-off counts every tile at the power of the heaviest,
   `u_tile_r0_c2`, by our estimate of every tile (run 056); the other
   fifteen are not signed off one by one.
-- Mutants that survive (doc/design_review.rst): the tile's stuck column-0
+- Mutants that survive (the design review): the tile's stuck column-0
   term of the west force valid (survivor 107 of the tile's draw, 104 in
   release 1.1), equivalent at the ports; the tile's stage-6 priming term of
   the new range gate (survivor 26), which only four-state simulation sees
