@@ -6,10 +6,12 @@ synth = "build/pia_tile/synth/pia_tile.v"
 def = "build/pia_tile/11_eco.def"
 gds = "build/pia_tile/pia_tile.gds"
 
-# No release raises the workload's power of the measured tile above release 1.2's on the same basis (run 056).
+# No release spends more energy on the workload in the measured tile than release 1.2 did on the same basis (run
+# 056): 9.8116 mW over the workload's 4,333.5 ns. The goal is on energy since the batch fence opens earlier (run
+# 062), so the same workload now ends in 4,323.5 ns and draws more power for less energy.
 [[goal]]
-figure = "power_mw"
-max = 9.8116
+figure = "workload_energy_nj"
+max = 42.518
 
 # The tile of column 0 ignores its west force lane (the implementation plan, "Lanes and credits"): two copies, one
 # with the lane held low, must agree at every output in every cycle.

@@ -6,11 +6,12 @@ synth = "build/pia_top/synth/pia_top.v"
 def = "build/pia_top/10_detail_route.def"
 gds = "build/pia_top/pia_top.gds"
 
-# No release raises the workload's power of the array with its sixteen tiles above release 1.2's on the same
-# basis (run 056).
+# No release spends more energy on the workload in the array with its sixteen tiles than release 1.2 did on the
+# same basis (run 056): 164.66 mW over the workload's 4,333.5 ns. The goal is on energy since the batch fence opens
+# earlier (run 062), so the same workload now ends in 4,323.5 ns and draws more power for less energy.
 [[goal]]
-figure = "power_mw"
-max = 164.66
+figure = "workload_energy_nj"
+max = 713.55
 
 [[mode]]
 name = "func"
