@@ -489,6 +489,53 @@ sign-off.
      - Both follow the new one.
      - Read.
 
+Strips of release 1.3
+---------------------
+
+Two faults of release 1.3's strips were found by working cases through the
+interface specification at the ports. Both are mended in the RTL, and the
+top's layout was built again (runs 061 and 062).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 30 24
+
+   * - #
+     - outcome
+     - case
+     - fix
+     - covered by
+   * - 41
+     - high, fixed
+     - A reset of one to four cycles from power-up let ATOM_FORCE records
+       that were never sent out on the egress, in about one power-up in
+       ten for one cycle. The east strip's hold ended at the first low
+       sample of its chained reset, which unreset relays can deliver from
+       power-up ahead of the real one.
+     - The hold lasts six edges after the last edge that samples
+       ``rst_n`` low, the chained reset's depth, and then while the
+       chained reset is low. An assertion holds the chained reset low at
+       the edge that ends the count.
+     - The directed top test's short resets from random power-up states
+       (none of 2,000 failing on the mend, 36 of 2,000 on release 1.3's
+       RTL); the four-state reset run.
+   * - 42
+     - medium, fixed
+     - An atom taken one or two edges after a BATCH_END record left the
+       egress took 30 or 29 cycles against 28, since the batch fence opened
+       four edges after that record entered the egress register.
+     - Batch done comes from the south strip once its unload has read every
+       accumulator, so the fence opens before the unload's last records
+       reach the egress.
+     - The directed top test's latency behind an unload: atoms at k + 1 to
+       k + 3, matching every slot or none, held to 28 and 14 cycles.
+
+The new flush count adds survivor 107 to the top's draw: bit 2 of
+``reset_age + 1`` inverted. From the reset's zero the mutant counts 0, 5,
+2, 7, 4, 1, 6, and reaches six at the same edge as the design, so it
+differs only from a power-up or shifted state without a reset, which the
+interface leaves undefined.
+
 In the power review's sign-off runs (run 049) the tile's draw left two
 mutants alive. Survivor 107 is release 1.1's survivor 104, the stuck
 column-0 term of ``west_force_valid``, under a new number. Survivor 26

@@ -940,6 +940,15 @@ estimates had them, and the array's spread is the strips' own (22 to 43 ps
 each) and the south strip's earliest registers. The top's lockup latches
 and other own cells stand at 513.4 to 551.8 ps.
 
+The top of the mended strips (run 062) was built by the same flow from a
+netlist that synthesis mapped afresh. There the estimates misjudge the west
+strip by some 40 ps, so its registers stand at 535.1 to 567.7 ps at SS, and
+the array's spread is 65.8 ps at SS (501.9 to 567.7 ps) and 35.0 ps at FF,
+over the spread planned at SS. Balancing on estimates that follow the
+extraction rules brought the west strip 15 ps ahead of the tiles, as
+aimed, but not the east and south strips, and cost hold cells or power
+(run 062).
+
 The latest register must stay no later than release 1.2's 575.6 ps at SS,
 and the ports' registers within 35 ps of the mean arrival. The ingress
 records are port registers at the aim less 15 ps, so they need hold cells
