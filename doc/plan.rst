@@ -345,7 +345,10 @@ Top
   through the register in every tile; the east and south strips take it
   through a chain of equal depth. The egress valid bits and the east
   strip's merge hold take ``rst_n`` from the pin, so the egress offers
-  nothing after an edge that samples it low.
+  nothing after an edge that samples it low. The chain's registers have no
+  reset, so the hold lasts six edges after the last edge that samples
+  ``rst_n`` low, the chain's depth to the east strip, and then while the
+  chained reset is low.
 - A row's BATCH_END counts as delivered only when it stands at the head of
   that row's force FIFO in the east strip, so every force record of the row
   ahead of it has already entered the egress register. The unload starts

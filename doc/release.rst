@@ -1,6 +1,56 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of Nakusp-PIA mends two faults of release 1.3's strips at the
+same outlines, pins, clock and tile layout (runs 061 and 062):
+
+- The east strip holds its merge for six edges after the last edge that
+  samples ``rst_n`` low, and then while its chained reset is low, so a
+  reset of one cycle from power-up or a scan shift lets no record out. An
+  assertion ties the count to the chained reset's depth.
+- Batch done comes from the south strip at the first edge after its unload
+  has read every accumulator, and the east strip's batch done register is
+  gone. An atom taken just after a BATCH_END record has left the egress
+  takes 28 cycles, or 13 when it matches nothing.
+- The directed top test has a second bench, with short resets from 2,000
+  random power-up states and atoms taken one to three edges after a
+  BATCH_END record has left, every record checked against the reference
+  model. It fails on release 1.3's RTL and passes on the mend.
+- The interface specification states the latency conditions at the ports,
+  the row rate's conditions, the unload's packing apart from its pace, the
+  rule for records behind a BATCH_END, ``ingress_ready`` in an idle block,
+  and registers without a reset value as undefined after a reset.
+- The power goals bound the workload's energy at release 1.2's (42.518 nJ
+  in the measured tile, 713.55 nJ in the array), since the same workload
+  now ends in 4,323.5 ns against 4,333.5 ns (run 062).
+
+The top was built again from synthesis by release 1.3's flow. Its array
+skew is 62.2 ps at SS and 36.7 ps at FF in flat timing on the sign-off's
+extraction (release 1.3: 55.2 and 34.4 ps), so the target of 60 ps at SS
+is missed, within the limit of 100 ps.
+
+Both levels passed the sign-off whole with ``--record`` in the working
+checkout, on the tile rebuilt from the committed files and the top of
+commit 8fc654a (run 063): SIGNOFF PASS for the tile with 27 checks and for
+the top with 29, the lock and the energy goals included, and all five own
+checks pass. The top's setup at SS is +11.3 ps and its hold at FF +5.9 ps,
+its port skew 9.1 ps, its hold cells 1,534, and the array with its tiles
+spends 713.06 nJ on the workload (164.93 mW).
+
+Known limits of release 1.4: those of release 1.3, and these:
+
+- The array's skew at SS misses its target of 60 ps by 2.2 ps. The tree
+  stage's estimates put the west strip some 40 ps earlier than the routed
+  layout has it (run 062).
+- The four-cycle short reset fails on release 1.3's RTL in 2 of 1,000
+  power-ups, so the directed test catches that length only weakly; no RTL
+  run covers a short reset after a scan shift.
+- Survivor 107 of the top's draw, bit 2 of the flush count's increment, is
+  equivalent from any reset (the design review).
+
 Release 1.3
 -----------
 

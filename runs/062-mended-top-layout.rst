@@ -18,9 +18,9 @@ cells).
    * - synthesis cells, tiles excluded
      - 21,280
      - 21,350
-   * - placed cells, of them HB4xp67 hold cells
-     - 27,969, 1,417
-     - 28,157, 1,533
+   * - placed cells, of them hold cells (``scripts/cell_census.py``)
+     - 27,969, 1,421
+     - 28,157, 1,534
    * - pads behind branches, lift cells ahead of heads and free heads
      - 47, 5, 22
      - 17, 6, 25
@@ -63,7 +63,7 @@ rules (``set_extraction_rules_file``) and were not adopted:
      - the top alone
    * - A: the rules from the balance on, repair at the tree stage included
      - 50.3 and 44.1 ps
-     - 1,405
+     - 1,407
      - 7.78 mW
    * - B: the rules for the balance alone, repair on the usual estimates
      - 55.6 and 45.8 ps
@@ -75,7 +75,7 @@ aim asks, but the east and south strips still came later than estimated.
 In A, 3,006 of the 26,414 cells that both layouts name have another master,
 859 of them moved to LVT from RVT and 191 back, after the tree stage's
 repair on those estimates, for 0.15 mW more in the top, which breaks the
-energy goal below; B's repair on the usual estimates added 300 hold cells, above
+energy goal below; B's repair on the usual estimates left 1,729 hold cells, above
 the aim of 1,637. Neither is a mend of the faults, so the layout stays on
 release 1.3's flow.
 
