@@ -189,24 +189,25 @@ is what the node chip's tree must lead the ``clk`` pin by.
      - TT
      - FF
    * - insertion delay, ``clk`` pin to the registers (mean)
-     - 497.7 ps
-     - 365.7 ps
-     - 291.9 ps
+     - 506.5 ps
+     - 373.4 ps
+     - 298.8 ps
    * - spread over every register of the array, earliest to latest
-     - 499.1 to 554.3 ps (55.2 ps)
+     - 503.8 to 566.0 ps (62.2 ps)
      -
-     - 296.9 to 331.3 ps (34.4 ps)
+     - 297.5 to 334.2 ps (36.7 ps)
    * - ``clk`` pin load (timing views)
-     - 2.40 fF
-     - 2.56 fF
-     - 2.82 fF
+     - 2.47 fF
+     - 2.64 fF
+     - 2.90 fF
 
 The insertion delay is the sign-off's mean clock arrival at the registers
-(059), the reference from which every port budget counts, and the spread
-that over all registers of the array in flat timing (059; the flat check
-runs SS and FF only). The port registers keep within 14.3 ps of the
-mean at SS (the sign-off allows 50 ps). Release 1.2 gave 497, 366 and
-292 ps of insertion and 94.6 and 68.4 ps of spread.
+(063), the reference from which every port budget counts, and the spread
+that over all registers of the array in flat timing (063; the flat check
+runs SS and FF only). The port registers keep within 9.1 ps of the
+mean at SS (the sign-off allows 50 ps). Release 1.3 gave 497.7, 365.7 and
+291.9 ps of insertion and 55.2 and 34.4 ps of spread, release 1.2 497, 366
+and 292 ps and 94.6 and 68.4 ps.
 
 Reset
 -----
@@ -333,29 +334,29 @@ each rail at every M9 strap under each of its pads.
      - value
      - run
    * - static IR drop, top grid
-     - 0.56% VDD and 0.64% VSS
-     - 052
+     - 0.58% VDD and 0.69% VSS
+     - 063
    * - static IR drop, tile
      - 0.39% VDD, 0.37% VSS
-     - 052
+     - 063
    * - power, ``pia_top`` with its sixteen tiles
-     - 153.3 mW (release 1.1: 176.9 mW)
-     - 052
+     - 164.93 mW, 713.06 nJ over the workload's 4,323.5 ns
+     - 063
    * - power, ``pia_top`` alone
-     - 7.68 mW (release 1.1: 8.50 mW)
-     - 052
+     - 7.63 mW
+     - 063
    * - power, one ``pia_tile``
-     - 9.10 mW (release 1.1: 10.52 mW)
-     - 052
+     - 9.83 mW, 42.50 nJ
+     - 063
 
 Power is the sign-off's figure at TT in functional mode at 1.0 GHz, on the
 final netlist with extracted parasitics. The activity is that of the bench's
-``workload`` run, which sustains 16 pairs per cycle (run 052). The
-tile's figure is that of ``u_tile_r0_c0`` in the same run, and the top counts
-each of its sixteen tiles at that figure. Both power figures stand in
-runs/signoff.csv. A tile of column 0 does not clock its west force buffer,
-which the other columns use, so a tile of columns 1 to 3 draws more: 9.98 mW
-by our estimate with its own activity (run 048).
+``workload`` run, which sustains 16 pairs per cycle. The tile's figure is
+that of ``u_tile_r0_c2``, the heaviest tile by our estimate of each with its
+own activity (run 056), and the top counts each of its sixteen tiles at that
+figure. Both power figures stand in runs/signoff.csv. A tile of column 0
+does not clock its west force buffer, which the other columns use, so it
+draws less: 9.28 to 9.56 mW by our estimate on release 1.2's layout.
 
 Hand-off figures
 ----------------
