@@ -38,7 +38,15 @@ commit 8fc654a (run 063): SIGNOFF PASS for the tile with 27 checks and for
 the top with 29, the lock and the energy goals included, and all five own
 checks pass. The top's setup at SS is +11.3 ps and its hold at FF +5.9 ps,
 its port skew 9.1 ps, its hold cells 1,534, and the array with its tiles
-spends 713.06 nJ on the workload (164.93 mW).
+spends 713.06 nJ on the workload (164.93 mW). Release 1.4 is commit
+db17a5e, whose design is that of commit 8fc654a. A fresh clone of it was
+built into an empty build folder with ``make signoff
+SIGNOFF_FLAGS=--release`` (run 064): SIGNOFF PASS for the tile with 28
+checks and for the top with 30, the lock, the energy goals and the record
+included, both routed DEFs byte for byte as in run 063, and all five own
+checks passed. ``make handoff`` in the same clone gathered the views of
+both levels, and CI passed 13 of 13 steps on db17a5e from a fresh clone
+with an empty HOME.
 
 Known limits of release 1.4: those of release 1.3, and these:
 

@@ -62,3 +62,4 @@ run,last_stage,wns_ps,tns_ps,cells,cell_area_um2,utilization,slvt_share,change,h
 061,unit_test,,,,,,,"short reset and batch fence of release 1.3's strips mended (east strip's flush held six edges after the pin's reset, batch done from the south strip once every accumulator is read); directed top test: release 1.3's RTL lets records out in 36 of 2,000 short-reset power-ups and takes 30 and 29 cycles behind an unload, the mend none and 28",,,,
 062,detail_route,-25.8,-66.1,28157,5508.8,0.0347,0.0387,"mended top built again by release 1.3's flow: flat skew 65.8/35.0 ps SS/FF on the flow's extraction (target 60 at SS missed, west strip misjudged by some 40 ps); trials on estimates from the extraction rules not adopted (50.3/44.1 ps but 0.15 mW more; 1,729 hold cells); workload 10 ns shorter, tile 9.8309 mW for 42.504 nJ against 42.518 nJ: goals moved to energy",15.1,,0,1534
 063,signoff,11.3,0.0,28157,5508.8,,0.039,"release 1.4 in the working checkout: tile rebuilt byte-identical to release 1.3's views; pia_tile and pia_top SIGNOFF PASS with --record (27 and 29 checks, energy goals met: 42.504 and 713.06 nJ); own checks 5 of 5; flat skew 62.2/36.7 ps on the sign-off's extraction, port skew 9.1 ps",5.9,,0,1534
+064,signoff,11.3,0.0,28157,5508.8,,0.039,"release 1.4: make signoff SIGNOFF_FLAGS=--release from a fresh clone of db17a5e into an empty build folder, 77 minutes: pia_tile and pia_top SIGNOFF PASS under the release bars (28 and 30 checks, the lock and energy goals included), record 16 of 16 each; both DEFs byte-identical to run 063; own checks 5 of 5; make handoff in the clone (runs/064-handoff-manifest.csv); CI 13 of 13 on db17a5e",5.9,,0,1534

@@ -53,12 +53,18 @@ tile draws 9.831 mW on the same layout for 0.03% less energy, and the
 power goals now bound the workload's energy at release 1.2's: 42.518 nJ in
 the tile and 713.55 nJ in the array.
 
-Both levels passed the sign-off whole with `--record` in the working
-checkout (run 063): the tile with 27 checks and the top with 29, the lock
-and the energy goals included, and all five own checks pass. The tile's
-first whole run failed on its old power goal alone (9.8309 mW against
-9.8116 mW). CI passed 13 of 13 steps on commit 06bf75e from a fresh clone
-with an empty HOME, and signoff/pending is empty.
+Release 1.4 is commit db17a5e, whose design is that of commit 8fc654a. A
+fresh clone of it, built into an empty folder with `make signoff
+SIGNOFF_FLAGS=--release`, gave SIGNOFF PASS for both levels under the
+release bars (run 064: the tile with 28 checks and the top with 30, the
+lock, the energy goals and the record of 16 figures each included), and all
+five own checks pass. Both routed DEFs equal those of run 063, signed off
+with `--record` in the working checkout, byte for byte; there the tile's
+first whole run had failed on its old power goal alone (9.8309 mW against
+9.8116 mW). `make handoff` in the clone gathered the 22 views (their
+manifest is runs/064-handoff-manifest.csv), CI passed 13 of 13 steps on
+db17a5e from a fresh clone with an empty HOME, and signoff/pending is
+empty.
 
 ## Release 1.3
 
@@ -96,7 +102,7 @@ and signoff/pending is empty.
 
 | target (releases 1.3 and 1.4) | limit | release 1.2 | release 1.3 | release 1.4 | runs | commits |
 |---|---|---|---|---|---|---|
-| skew across the array, SS and FF | at most 60 and 45 ps (limit 100) | 94.6 and 68.4 ps | 55.2 and 34.4 ps | 62.2 ps (missed) and 36.7 ps | 052; 059, 060; 063, own `flat-timing` | b54b766; 007e247; 8fc654a |
+| skew across the array, SS and FF | at most 60 and 45 ps (limit 100) | 94.6 and 68.4 ps | 55.2 and 34.4 ps | 62.2 ps (missed) and 36.7 ps | 052; 059, 060; 063, 064, own `flat-timing` | b54b766; 007e247; 8fc654a |
 | latest clock arrival at SS | no later than 575.6 ps | 575.6 ps | 554.3 ps | 566.0 ps | 052; 059, 060; 063, own `flat-timing` | b54b766; 007e247; 8fc654a |
 | the top's port skew at SS (sign-off) | at most 35 ps (limit 50) | 42.9 ps | 14.3 ps | 9.1 ps | 052; 059, 060; 063 | b54b766; 007e247; 8fc654a |
 | the top's hold cells | at most 1,637 | 2,168 | 1,422 | 1,534 | 052; 059, 060; 062 | b54b766; 007e247; 8fc654a |
