@@ -51,8 +51,9 @@ misjudge the west strip by some 40 ps here against 24 ps in release 1.3,
 and the array's skew at SS misses the target of 60 ps, while staying inside
 the limit of 100 ps.
 
-Two trials balanced the strips on estimates that follow the extraction
-rules (``set_extraction_rules_file``) and were not adopted:
+Two trials balanced the strips on wire estimates that the router derives
+from the kit's extraction rules, read at the tree stage, and were not
+adopted (the router's command for it is in tools/README.rst's notes):
 
 .. list-table::
    :header-rows: 1
