@@ -526,8 +526,9 @@ ahead of it holds a record, no tile is busy with another atom and
 alone in its beat when every earlier ATOM_FORCE and BATCH_END record has left
 the egress, no other record for its row (TABLE, CONFIG and BATCH_END are for
 every row) was transferred in the 32 edges before it or was held behind a
-BATCH_END whose record left the egress in those edges, and ``egress_ready``
-stays high until its record leaves. The bound holds for an atom that matches
+BATCH_END whose record left the egress in those edges, no ATOM for another
+row is transferred in the 15 edges after it, and ``egress_ready`` stays high
+until its record leaves. The bound holds for an atom that matches
 every slot of every tile of its row. An atom that matches no slot of its row
 takes at most 14 cycles under the same conditions, because it never enters a
 tile's pair pipeline.
